@@ -1,0 +1,222 @@
+Transmit predistortion block
+============================
+
+The block ``dpd`` predistorts one transmit chain of the radio, and sixteen copies sit on the chip. Samples from crest-factor reduction enter on the west edge at one complex sample every two cycles (552.96 Msps), pass through a basis generator, a tap array and a combiner, and leave on the east edge for the upconverter. In uplink slots the same tap array fits a postinverse from snapshots of the block's own output and of the observation receiver, by delayed LMS, and the result goes into a coefficient store of 32 sets. One set is loaded at each slot strobe. The block is closed flat on ASAP7 at 1,105.92 MHz.
+
+Ports, registers and the ordering of requests are in :doc:`interface`. This page gives the arithmetic, the pipeline, the clocks and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - instance
+     - module
+     - job
+   * - ``u_basis``
+     - ``dpd_basis``
+     - forms the five basis branches of the TX sample, or in adaptation of the replayed observation sample, with multipliers shared over the sample slot
+   * - ``u_array``
+     - ``dpd_tap_array``
+     - five rows of ``TAPS`` tap cells (``dpd_tap``), each with two 12 x 14 multipliers, a complex coefficient held as two 20-bit accumulators, and its slice of the branch delay line
+   * - ``u_combiner``
+     - ``dpd_combiner``
+     - adder tree over taps and branches, LO-leakage offset and saturation, and in adaptation the error, step shift and error broadcast
+   * - ``u_capture``
+     - ``dpd_capture``
+     - TX and observation snapshots in eight 256 x 64 macros, replay reads and AXI reads
+   * - ``u_sequencer``
+     - ``dpd_sequencer``
+     - slot direction, set switch, mode of the array, replay addresses, passes and write-back
+   * - ``u_store``
+     - ``dpd_coefficient_store``
+     - two 64 x 256 macros with 32 sets, the set load, the write-back and the AXI window
+   * - ``u_regs``
+     - ``dpd_registers``
+     - configuration and status of the core, on ``clk``
+   * - ``u_axi``
+     - ``dpd_axi_slave``
+     - AXI4-Lite protocol, read data, event shadow, ``irq``, and the request to the core, on ``axi_clk``
+
+Technology cells sit behind wrappers: ``dpd_sram_256x64``, ``dpd_sram_64x256``, ``dpd_clock_gate`` and ``dpd_reset_sync``. The planned size is ``TAPS`` = 3, 15 tap cells.
+
+Arithmetic
+----------
+
+All values are two's-complement integers. ``a >>> s`` is an arithmetic right shift, and ``rnd(a, s)`` is ``(a + 2^(s-1)) >>> s`` for s > 0 and a for s = 0, which rounds halves up. ``satN(a)`` clamps a to [-2^(N-1), 2^(N-1) - 1]. A complex value has a real part I and an imaginary part Q.
+
+Basis
+~~~~~
+
+For an input sample x = (I, Q) of 16 bits each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - value
+     - definition and range
+   * - p
+     - I·I + Q·Q, 0 to 2^31
+   * - m2
+     - p >>> 16, 0 to 32,768 (\|x\|² in units of 2^-16 of full scale)
+   * - m4
+     - (m2·m2) >>> 15, 0 to 32,768
+   * - v0
+     - (I, Q), branch x
+   * - v1
+     - (I·m2, Q·m2), branch x\|x\|²
+   * - v2
+     - (I·m4, Q·m4), branch x\|x\|⁴
+   * - v3
+     - (I, -Q), branch conj(x)
+   * - v4
+     - (I·m2, -(Q·m2)), branch conj(x\|x\|²)
+
+Each branch b has its own shift s_b from ``BASIS_SHIFT``, and the basis value is φb = (sat12(rnd(vb.I, s_b)), sat12(rnd(vb.Q, s_b))). The reset shifts (4, 19, 19, 4, 19) bring a full-scale sample to about 2^11 in every branch. Every branch needs only multiplies and adds, so no square root appears, as in the odd-order parallel Hammerstein model of *Digital Predistortion Filter on a TTA Multiprocessor* (section 2, Digital Predistortion).
+
+Filter and output
+~~~~~~~~~~~~~~~~~
+
+A coefficient is held as two 20-bit accumulators (aI, aQ). The filter uses c = (sat14(rnd(aI, 6)), sat14(rnd(aQ, 6))), so a coefficient of 4,096 is a gain of 1 (Q1.12). Rounding comes before saturation, so a saturated positive accumulator stays positive.
+
+For sample n, with φb(n - t) the basis value of branch b of the sample t positions back in the delay line:
+
+- P(b, t) = c(b, t)·φb(n - t), a complex product: P.I = c.I·φ.I - c.Q·φ.Q and P.Q = c.I·φ.Q + c.Q·φ.I
+- S(n) = Σ over b and t of P(b, t), kept exact (31 bits)
+- y(n) = sat16(rnd(S(n), 8) + lo), for I and Q apart, where lo is the set's LO-leakage offset
+
+With branch x at its reset shift and c(0, 0) = 4,096, y = x + lo. Delay-line entries from before the first sample after a clear count as zero. The delay lines are cleared at reset, at the start of each adaptation pass, and when the array returns to transmit after a run.
+
+Adaptation
+~~~~~~~~~~
+
+The run fits the postinverse by delayed LMS, as in *Low-Power Configurable Processor Array for DLMS Adaptive Filtering* (section Pipelined DLMS Architecture), in fixed point. The basis is formed from the captured observation y, the reference is the captured output z, and the delay is 4 samples. For sample m of a pass, branch b and tap t:
+
+- ẑ(m) = rnd(S(m), 8), with S as above on the basis of y and with no offset and no saturation
+- e(m) = z(m) - ẑ(m), for I and Q apart
+- ε(m) = sat14(rnd(e(m), k)), with k = ``ADAPT_CONFIG.STEP``
+- u(m, b, t) = ε(m)·conj(φb(y(m - t))): u.I = ε.I·φ.I + ε.Q·φ.Q and u.Q = ε.Q·φ.I - ε.I·φ.Q
+- the accumulators of (b, t) take a ← sat20(a + rnd(u, 8)) for I and Q apart, for the filter of sample m + 4 onwards
+
+So the coefficients used for sample n + 4 include the update from sample n, and those for n + 3 do not. This makes μ = 2^-k in normalised units (basis and coefficient taken as fractions of full scale, coefficient gain 1 at 4,096). A pass ends when the updates of its last four samples have landed, so the next pass starts from the coefficients with every update of the previous pass in. The LO-leakage offset belongs to the set, is written by software, and adaptation never changes it.
+
+The reference model in ``tb/dpd_model.sv`` computes these equations bit for bit.
+
+Pipeline
+--------
+
+The forward path is 19 cycles from the ``tx_in`` pins to the ``tx_out`` pins, within the specification's 24. The five cycles in reserve are kept for the placement of the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - forward stage
+     - cycles
+   * - input register at the west pins
+     - 1
+   * - basis generator: products, shift, round and saturate
+     - 8
+   * - tap multiply and tap-local complex sum
+     - 4
+   * - adder tree over taps and branches
+     - 3
+   * - LO offset and saturation
+     - 2
+   * - output register at the east pins
+     - 1
+   * - total
+     - 19
+
+A 12 x 14 multiplier takes two stages at the slow corner, with its partial products registered in between. In transmit, each tap cell makes one complex product per sample, as four real products on two multipliers over the two cycles of the sample.
+
+In adaptation a sample takes four cycles, phases 0 to 3. The two multipliers of a cell make the filter product in phases 0 and 1, and the update product in phases 2 and 3, so adaptation needs no multiplier of its own. The error of sample n must enter the multipliers exactly 10 cycles after its filter operands, in phases 2 and 3 of sample n + 2, because 11 would meet the filter products of sample n + 3. The delay line of each branch is therefore ``TAPS`` + 1 samples long, and the update reads the basis value two positions behind its tap. The loop closes in exactly 16 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - loop step, for sample n
+     - register loaded at the end of cycle
+   * - filter operands, real half then imaginary half
+     - 0, 1
+   * - partial products
+     - 1, 2
+   * - products
+     - 2, 3
+   * - tap-local complex sum
+     - 4
+   * - adder tree over 15 cells
+     - 5, 6, 7
+   * - error subtract, step shift, round and saturate to 14 bits, at the array centre
+     - 8
+   * - error copies, one per branch row
+     - 9
+   * - update operands at each tap (error and conjugate basis value), real half then imaginary half
+     - 10, 11
+   * - partial products, then products
+     - 11 to 13
+   * - accumulators, real then imaginary
+     - 13, 14
+   * - rounded and saturated 14-bit coefficient, real then imaginary
+     - 14, 15
+   * - filter operands of sample n + 4, which read the new coefficient
+     - 16
+
+Every stage of the forward and replay pipelines carries a valid bit. An abandoned run clears every replay and loop valid bit in one cycle.
+
+Set switch
+~~~~~~~~~~
+
+A downlink strobe starts a set load from the store into shadow registers in the array and the combiner. The load waits at most 3 cycles for the store port and takes 2 more, and the shadow is full at most 7 cycles after the strobe. Each sample carries a tag that marks the first sample accepted on or after the strobe. The array swaps to the shadow set when that sample's basis values reach the tap operands, 9 cycles after it was presented, and the combiner swaps its offset when the sample reaches the offset adder. A sample presented in the strobe's own cycle therefore still finds the new set complete.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 36 30
+
+   * - clock
+     - period
+     - source
+     - uncertainty (setup, hold)
+   * - ``clk``
+     - 904.224 ps
+     - chip clock generator, 1,105.92 MHz (nine times 122.88 MHz)
+     - 27 ps, 8 ps
+   * - ``axi_clk``
+     - 1,808.449 ps
+     - ``clk`` divided by two outside the block, rising edges aligned
+     - 54 ps, 8 ps
+
+Both clocks arrive as ports, so every AXI port has its own clock at the boundary. Paths between the two clocks are ordinary single-cycle paths of 904 ps, and there are no synchronizers between them. Every transfer between the domains, in either direction, is a level held until the other side acknowledges it, so neither side needs to know which ``clk`` edge is an AXI edge.
+
+Each reset pin enters a two-flop synchronizer (``dpd_reset_sync``) in its own domain, and the synchronized reset is fanned out through a pipelined register tree, so no flop sees an asynchronous reset. Datapath registers carry no reset. Every clock gate's enable is ORed with its domain's synchronized reset and comes from flops on the ungated root, so every gated flop gets clock edges during the whole reset.
+
+Scan shift runs at 200 MHz, with the tester clock on both clock ports and ``scan_en`` at 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - instances
+     - macro
+     - use
+   * - ``u_capture`` TX memories 0 to 3
+     - ``fakeram_256x64``
+     - TX snapshot, two samples a word, 512 samples a macro
+   * - ``u_capture`` observation memories 0 to 3
+     - ``fakeram_256x64``
+     - observation snapshot, the same
+   * - ``u_store`` memories 0 and 1
+     - ``fakeram7_64x256``
+     - 32 sets, set word w of set s in macro w mod 2 at address 2s + w / 2
+
+Sample s of a snapshot is in macro s / 512 at address (s / 2) mod 256, in bits [31:0] for even s and [63:32] for odd s. Capture writes one word of each stream every four cycles and replay reads one every eight, so the single port of each macro leaves room for AXI reads. The macros have no write mask, so an AXI write to the store is a read-modify-write. The macros have one Liberty view each, typical only, with 218 ps clock to output and 50 ps setup and hold, so every macro output is registered before use. Figures that rest on these views are estimates.

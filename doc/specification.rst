@@ -220,3 +220,93 @@ Memories
      - 32 sets, set word w of set s in macro w mod 2 at address 2s + w / 2
 
 Sample s of a snapshot is in macro s / 512 at address (s / 2) mod 256, in bits [31:0] for even s and [63:32] for odd s. Capture writes one word of each stream every four cycles and replay reads one every eight, so the single port of each macro leaves room for AXI reads. The macros have no write mask, so an AXI write to the store is a read-modify-write. The macros have one Liberty view each, typical only, with 218 ps clock to output and 50 ps setup and hold, so every macro output is registered before use. Figures that rest on these views are estimates.
+
+Port budgets
+------------
+
+The specification gives each interface an external delay against the clock's mean arrival at the registers. What is left of the period is the budget inside the block, for the pin-to-register wire and the port buffer at the slow corner, before the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - interface
+     - period (ps)
+     - outside (ps)
+     - setup uncertainty (ps)
+     - left inside the block (ps)
+   * - ``tx_in`` (west)
+     - 904
+     - 360
+     - 27
+     - 517
+   * - ``tx_out`` (east)
+     - 904
+     - 410
+     - 27
+     - 467
+   * - ``obs_in`` (south)
+     - 904
+     - 490
+     - 27
+     - 387
+   * - ``slot_*`` (north)
+     - 904
+     - 450
+     - 27
+     - 427
+   * - ``s_axi_*``, ``irq`` (north)
+     - 1,808
+     - 900
+     - 54
+     - 854
+   * - scan, in shift
+     - 5,000
+     - 2,000
+     - 27
+     - 2,973
+
+Every port has its own register next to its pin, on an ungated leaf of its clock, so each of these paths is one buffer and a short wire. The observation input has the least room, because the receiver's data crosses the die outside the block, which is why its register sits at the south edge.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as it is tall, sized at the floorplan so that the standard cells and the ten macros fill 52% of the core. The macros take 8,730 um² (eight 256 x 64 macros of 16.72 x 42.0 um, 702 um² each, and two 64 x 256 macros of 33.25 x 46.8 um, 1,556 um² each). With A the synthesized cell area, the core area is (A + 8,730 um²) / 0.52, its height is the square root of that over 1.5, and its width 1.5 times the height. For an example, A = 7,000 um² gives 30,250 um², a core of 213 x 142 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - region
+     - contents
+   * - west, middle
+     - ``tx_in_*`` pins, the input register and ``u_basis``
+   * - centre band
+     - ``u_array``, one row per branch, taps running west to east
+   * - east, middle
+     - ``u_combiner``, the error path, the output register and the ``tx_out_*`` pins
+   * - south edge
+     - the capture macros in a row, in mirrored pairs whose pin edges face a shared channel. The observation pairs lie south-west under ``u_basis``, near the ``obs_in_*`` pins west of the centre, and the TX pairs south-east under ``u_combiner``. ``u_capture`` and ``u_sequencer`` sit between the two groups
+   * - north edge
+     - the AXI, ``irq``, slot, clock, reset and scan pins. The store macros at the north centre, mirrored so that their pin edges face a channel above the array that holds ``u_store``. ``u_axi`` and ``u_regs`` in the north-west and north-east corners
+
+The fakeram pins all lie on the west edge of the macro on M4. Each macro keeps an orientation (R0 or MY) in which its M4 supply pins cross the M5 straps, so pin edges face sideways. A capture pair is two macros, one mirrored, 2 x 16.72 um plus a channel of at least 6 um, and the four pairs take about 158 um of the width. The store pair is 2 x 33.25 um plus a channel of at least 20 um, which holds ``u_store`` and the hold buffers on the macro inputs (about five buffers an input at the fast corner). The centre band between the capture row (42 um) and the store macros (46.8 um) takes the array and must stay at or below 55% utilization at the floorplan, so ``u_basis`` and ``u_combiner`` can spread into the corners.
+
+Clock and power structure
+-------------------------
+
+``clk`` has one tree from its pin at the north centre. Clock gates sit at the root of the array's subtree and at the roots of ``u_basis``, ``u_combiner``, ``u_capture``, ``u_sequencer`` and ``u_store``. The array's gate is on only during transmit, adaptation and a set swap, and the store's only during a load, a write-back or an AXI access, so an idle block clocks little more than its configuration. Port registers sit on ungated leaves near the mean arrival. The macros' clock pins hang on the register tree and may be taken from an earlier point of it by up to their 50 ps hold, to save hold buffers. Skew is at most 80 ps within each clock at every corner, macro clock pins included. ``axi_clk`` has its own small tree, and after the tree is built a script pads the shorter root so that the two clocks meet at the registers that exchange data.
+
+No SLVT flip-flop is used, because of its leakage at SS 100 C. SLVT logic cells go only where timing needs them, aiming at 15% of instances against the limit of 32%.
+
+Supplies are VDD and VSS. Standard-cell rails run on M1 and M2, with straps on M5 and M6 that also cover the macros, straps on M7, and a mesh on M8 and M9 that carries the block's supply pins on M9. Signal routing stops at M7. The grid is sized for a static drop of at most 2.5% on each rail, with 3 mW for each 256 x 64 macro and 4 mW for each 64 x 256 macro. At chip level the block's drop adds to the chip grid's, so the 2.5% is the block's own share.
+
+Test
+----
+
+Sixteen scan chains are stitched by location after the first global placement, and flops are swapped for scan flops after the floorplan. AXI-domain flops fill chains of their own, so no chain crosses a clock. The clock gates' test enable is ``scan_en``. The reset synchronizers stay out of the chains. ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` stand in the RTL with the outputs tied low.
+
+Late kit update
+---------------
+
+After sign-off a kit update bans every fractional-drive logic cell and every SLVT flip-flop, and raises wire capacitance by 8% on M1 to M3 and by 5% on M4 to M7. A script applies both to a copy of the installed kit at build time, and an ECO applies them to the signed-off database with the outline, pins, macros and grid unchanged and at most 10% of instances changed. Synthesis and repair keep the banned cells to a small, counted share, and the base design keeps setup margin on wire-dominated paths for the added capacitance.

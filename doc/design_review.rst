@@ -15,7 +15,7 @@ The plan was reviewed before any design work by readers who had only the require
    * - R1
      - The error loop met the filter products. Sample n's update came 11 cycles after its filter product, in phase 3 and phase 0, and phase 0 of cycle 12 is sample n + 3's filter product on the same multipliers. The next free pair made the loop 20 cycles.
      - high
-     - Subtract, step shift, round and saturate share one stage, so the update enters exactly 10 cycles after the filter, in phases 2 and 3. The delay line is ``TAPS`` + 1 long and the update equation has explicit indices.
+     - The error subtract, step shift, round and saturate fit in two stages, so the update enters exactly 10 cycles after the filter, in phases 2 and 3. The delay line is ``TAPS`` + 1 long and the update equation has explicit indices.
      - bench run ``test=adapt``: accumulators bit-exact against the model, where a delay of 3 or 5 samples gives other values. RTL assertion: no multiplier issued twice in a cycle.
    * - R2
      - Store words torn or lost. The macros have no write mask, so a write-back rewrote the LO offset from a stale copy, an AXI read-modify-write lost a write-back between its read and its write, and a slot load between the two write-back cycles read half a set.

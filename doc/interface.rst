@@ -115,7 +115,7 @@ Transmit path
 
 A sample is accepted when ``tx_in_valid`` is high at a rising edge of ``clk`` in a downlink slot. The predistorted sample leaves on ``tx_out_data`` with ``tx_out_valid`` high for one cycle, exactly 19 cycles later: a sample presented in cycle c appears in cycle c + 19. The latency is the same for every sample, including the first one after a set switch, a reset or an adaptation pass. Samples keep their order and spacing.
 
-``tx_in_valid`` must not be high in two consecutive cycles. If it is, the second sample is dropped and the event ``TX_OVERRUN`` is set. ``tx_out_data`` holds the last output sample while ``tx_out_valid`` is low. Its value before the first output sample after reset is undefined.
+``tx_in_valid`` must not be high in two consecutive cycles. A sample whose previous cycle also had ``tx_in_valid`` high is dropped and sets the event ``TX_OVERRUN``, so three in a row lose the second and the third. ``tx_out_data`` holds the last output sample while ``tx_out_valid`` is low. Its value before the first output sample after reset is undefined.
 
 Slots and coefficient sets
 --------------------------

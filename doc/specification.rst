@@ -119,13 +119,13 @@ The forward path is 19 cycles from the ``tx_in`` pins to the ``tx_out`` pins, wi
    * - input register at the west pins
      - 1
    * - basis generator: products, shift, round and saturate
-     - 8
-   * - tap multiply and tap-local complex sum
+     - 9
+   * - tap multiply and complex half
      - 4
-   * - adder tree over taps and branches
+   * - adder tree over taps and branches, with the LO offset and the rounding in its last stage
      - 3
-   * - LO offset and saturation
-     - 2
+   * - saturation
+     - 1
    * - output register at the east pins
      - 1
    * - total
@@ -145,19 +145,19 @@ In adaptation a sample takes four cycles, phases 0 to 3. The two multipliers of 
      - 0, 1
    * - partial products
      - 1, 2
-   * - products
+   * - complex halves (two products added or subtracted)
      - 2, 3
-   * - tap-local complex sum
-     - 4
    * - adder tree over 15 cells
-     - 5, 6, 7
-   * - error subtract, step shift, round and saturate to 14 bits, at the array centre
+     - 4, 5, 6
+   * - error subtract and step shift
+     - 7
+   * - error round and saturate to 14 bits, at the array centre
      - 8
    * - error copies, one per branch row
      - 9
    * - update operands at each tap (error and conjugate basis value), real half then imaginary half
      - 10, 11
-   * - partial products, then products
+   * - partial products, then complex halves
      - 11 to 13
    * - accumulators, real then imaginary
      - 13, 14
@@ -166,12 +166,14 @@ In adaptation a sample takes four cycles, phases 0 to 3. The two multipliers of 
    * - filter operands of sample n + 4, which read the new coefficient
      - 16
 
+The update of a tap reads the basis value two places behind it, which is in place only once two later samples have shifted the line. The last two samples of a pass have no followers, so the array shifts the line twice more on its own, on the four-cycle grid, and stays busy until those updates have landed.
+
 Every stage of the forward and replay pipelines carries a valid bit. An abandoned run clears every replay and loop valid bit in one cycle.
 
 Set switch
 ~~~~~~~~~~
 
-A downlink strobe starts a set load from the store into shadow registers in the array and the combiner. The load waits at most 3 cycles for the store port and takes 2 more, and the shadow is full at most 7 cycles after the strobe. Each sample carries a tag that marks the first sample accepted on or after the strobe. The array swaps to the shadow set when that sample's basis values reach the tap operands, 9 cycles after it was presented, and the combiner swaps its offset when the sample reaches the offset adder. A sample presented in the strobe's own cycle therefore still finds the new set complete.
+A downlink strobe starts a set load from the store into shadow registers in the array and the combiner. The load waits at most 3 cycles for the store port and takes 2 more, and the shadow is full at most 7 cycles after the strobe. Each sample carries a tag that marks the first sample accepted on or after the strobe. The array swaps to the shadow set at the end of cycle c + 9 for a tagged sample presented in cycle c, as its basis values reach the tap operands, and the combiner swaps its offset at the end of cycle c + 16, as the sample reaches the offset adder. A sample presented in the strobe's own cycle therefore still finds the new set complete.
 
 Clocks and resets
 -----------------

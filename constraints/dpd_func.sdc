@@ -1,0 +1,88 @@
+# Functional mode of dpd, in ps and fF
+
+# Clocks
+# axi_clk is divided by two from the core clock outside the block. Its period is
+# written as exactly twice the core period, so that the timer sees coincident
+# rising edges and times every crossing as one 904 ps cycle.
+set clk_period 904.224
+set axi_period [expr {2 * $clk_period}]
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2}]] [get_ports clk]
+create_clock -name axi_clk -period $axi_period -waveform [list 0 [expr {$axi_period / 2}]] [get_ports axi_clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -setup 54 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# Test mode pins
+# Scan shift is its own mode, so the functional mode holds the scan enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+# Boundary drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# Transmit stream from crest-factor reduction
+set_input_delay {*}$core_outside -max 360 [get_ports {tx_in_data[*] tx_in_valid}]
+set_input_delay {*}$core_outside -min 0 [get_ports {tx_in_data[*] tx_in_valid}]
+
+# Transmit stream to the upconverter
+set_output_delay {*}$core_outside -max 410 [get_ports {tx_out_data[*] tx_out_valid}]
+set_output_delay {*}$core_outside -min 0 [get_ports {tx_out_data[*] tx_out_valid}]
+
+# Observation receiver
+set_input_delay {*}$core_outside -max 490 [get_ports {obs_in_data[*] obs_in_valid}]
+set_input_delay {*}$core_outside -min 0 [get_ports {obs_in_data[*] obs_in_valid}]
+
+# Slot control
+set_input_delay {*}$core_outside -max 450 [get_ports {slot_strobe slot_set[*] slot_tx}]
+set_input_delay {*}$core_outside -min 0 [get_ports {slot_strobe slot_set[*] slot_tx}]
+
+# AXI4-Lite slave and interrupt
+set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
+    s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
+    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid irq}]
+set_input_delay {*}$axi_outside -max 900 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 900 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# Scan ports
+# Chain 15 holds the AXI-domain flops, so its ends are timed on axi_clk.
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+    scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+    scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+    scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+    scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_outside -max [expr {0.4 * $clk_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.4 * $clk_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$axi_outside -max [expr {0.4 * $axi_period}] [get_ports {scan_in[15]}]
+set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$axi_outside -max [expr {0.4 * $axi_period}] [get_ports {scan_out[15]}]
+set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[15]}]
+
+# Resets
+# Both reset pins are asynchronous and enter two-flop synchronizers. The zero
+# input delays only tie each pin to its own clock. The paths are bounded to one
+# core period instead of a clocked check, and hold is not checked because the
+# synchronizer absorbs any arrival time.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
+set_max_delay 904 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,0 +1,70 @@
+# Flow settings for dpd on ASAP7, by stage
+
+# Design
+export DESIGN_NAME = dpd
+export PLATFORM = asap7
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export SDC_FILE = $(PROJECT_DIR)/constraints/dpd_func.sdc
+
+# The later steps no longer see SDC_FILE, so the report step reads this name.
+export DPD_SDC = $(SDC_FILE)
+
+# Libraries
+# RVT comes first, so that tie, tap and fill cells are RVT. LVT and SLVT are
+# there for the logic that timing needs.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# The platform sets its own list after this file is read, so the override keeps
+# ours. Scan flops come only from the scan script and clock gates only from the
+# RTL. Repair may still size the scan flops, but never to SLVT.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* \
+                                 ICG* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+
+# Floorplan
+# Each capture channel holds the 1 um macro halos on both sides, so 7 um leaves
+# 5 um of rows. The floorplan script widens the store channel past 24 um when
+# u_store needs more room.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 2
+export CAPTURE_CHANNEL = 7
+export STORE_CHANNEL = 24
+export BAND_DENSITY = 0.55
+export REGION_DENSITY = 0.60
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# Synthesis leaves buffer trees to layout, and a timing repair before placement
+# would only trade threshold flavours on wire-load guesses.
+export REMOVE_ABC_BUFFERS = 1
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/floorplan_views.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS = 16
+export SCAN_AXI_CHAINS = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl

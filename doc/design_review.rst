@@ -41,7 +41,7 @@ The plan was reviewed before any design work by readers who had only the require
      - A downlink strobe during adaptation let pending updates land on the newly loaded set, or delayed the first TX sample to 34 cycles. An uplink strobe cut samples still in the forward pipeline.
      - high
      - Valid bits in every stage. A downlink strobe abandons the run in one cycle with no write-back and reports it. The new set is in the array before the first sample reaches it. Adaptation starts only once the forward pipeline is empty.
-     - bench run ``test=abandon``: a downlink strobe at each of the 16 loop phases, nothing written back, first sample after the strobe 19 cycles late.
+     - bench run ``test=abandon``: a downlink strobe at each of the 16 loop phases, nothing written back, first sample after the strobe 20 cycles late, like any other.
    * - R7
      - An AXI reset cleared the core's configuration, because the only register file was on ``axi_clk``, and the live basis shifts changed mid-slot.
      - medium

@@ -113,7 +113,7 @@ In the tables below a "cycle" is one ``clk`` period. Cycle c is the period that 
 Transmit path
 -------------
 
-A sample is accepted when ``tx_in_valid`` is high at a rising edge of ``clk`` in a downlink slot. The predistorted sample leaves on ``tx_out_data`` with ``tx_out_valid`` high for one cycle, exactly 19 cycles later: a sample presented in cycle c appears in cycle c + 19. The latency is the same for every sample, including the first one after a set switch, a reset or an adaptation pass. Samples keep their order and spacing.
+A sample is accepted when ``tx_in_valid`` is high at a rising edge of ``clk`` in a downlink slot. The predistorted sample leaves on ``tx_out_data`` with ``tx_out_valid`` high for one cycle, exactly 20 cycles later: a sample presented in cycle c appears in cycle c + 20. The latency is the same for every sample, including the first one after a set switch, a reset or an adaptation pass. Samples keep their order and spacing.
 
 ``tx_in_valid`` must not be high in two consecutive cycles. A sample whose previous cycle also had ``tx_in_valid`` high is dropped and sets the event ``TX_OVERRUN``, so three in a row lose the second and the third. ``tx_out_data`` holds the last output sample while ``tx_out_valid`` is low. Its value before the first output sample after reset is undefined.
 
@@ -168,7 +168,7 @@ Resets
 Each reset pin enters a two-flop synchronizer and a register tree, so the logic behind it leaves reset on the fourth rising edge of its own clock at which the pin is sampled high. The ports behind it accept no transfer until then:
 
 - ``tx_in_valid``, ``obs_in_valid`` and ``slot_strobe`` are ignored while the core is in reset and at the first four ``clk`` edges at which ``rst_n`` is high. They are honoured from the fifth.
-- ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI domain is in reset and until the fourth ``axi_clk`` edge at which ``axi_rst_n`` is high, and ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low. An access presented in the first cycle after that completes normally.
+- ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI domain is in reset and until the fourth ``axi_clk`` edge at which ``axi_rst_n`` is high, and ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low. An access presented in the first cycle after that completes normally. ``s_axi_rdata`` is 0 while ``s_axi_rvalid`` is low.
 - While the core is in reset, an AXI access to a core register (every register but ``EVENTS`` and ``IRQ_ENABLE``) or to a memory window ends with SLVERR, and nothing is written. An access accepted once the core has left reset is served normally.
 - An access in progress in the core when ``rst_n`` asserts ends with SLVERR. A register write may have landed or not, and is reset anyway. A store write leaves the word old or new.
 - An access in progress when ``axi_rst_n`` asserts gets no response. Its effect in the core is undefined, but a store word is never left half written.

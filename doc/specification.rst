@@ -88,7 +88,7 @@ For sample n, with φb(n - t) the basis value of branch b of the sample t positi
 - S(n) = Σ over b and t of P(b, t), kept exact (31 bits)
 - y(n) = sat16(rnd(S(n), 8) + lo), for I and Q apart, where lo is the set's LO-leakage offset
 
-With branch x at its reset shift and c(0, 0) = 4,096, y = x + lo. Delay-line entries from before the first sample after a clear count as zero. The delay lines are cleared at reset, at the start of each adaptation pass, and when the array returns to transmit after a run.
+With branch x at its reset shift, c(0, 0) = 4,096 and every other coefficient zero, y is x rounded to a multiple of 16, plus lo. Delay-line entries from before the first sample after a clear count as zero. The delay lines are cleared at reset, at the start of each adaptation pass, and when the array returns to transmit after a run.
 
 Adaptation
 ~~~~~~~~~~
@@ -108,7 +108,7 @@ The reference model in ``tb/dpd_model.sv`` computes these equations bit for bit.
 Pipeline
 --------
 
-The forward path is 19 cycles from the ``tx_in`` pins to the ``tx_out`` pins, within the specification's 24. The five cycles in reserve are kept for the placement of the port registers.
+The forward path is 20 cycles from the ``tx_in`` pins to the ``tx_out`` pins, within the specification's 24. The TX pins go straight into a port register, and the sample is accepted or dropped one cycle later, once the slot strobe of the same cycle has been registered too, so a strobe and a sample can arrive together. The four cycles in reserve are kept for the placement of the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,9 @@ The forward path is 19 cycles from the ``tx_in`` pins to the ``tx_out`` pins, wi
 
    * - forward stage
      - cycles
-   * - input register at the west pins
+   * - port register at the west pins
+     - 1
+   * - accept or drop, and the swap tag
      - 1
    * - basis generator: products, shift, round and saturate
      - 9
@@ -129,7 +131,7 @@ The forward path is 19 cycles from the ``tx_in`` pins to the ``tx_out`` pins, wi
    * - output register at the east pins
      - 1
    * - total
-     - 19
+     - 20
 
 A 12 x 14 multiplier takes two stages at the slow corner, with its partial products registered in between. In transmit, each tap cell makes one complex product per sample, as four real products on two multipliers over the two cycles of the sample.
 
@@ -173,7 +175,7 @@ Every stage of the forward and replay pipelines carries a valid bit. An abandone
 Set switch
 ~~~~~~~~~~
 
-A downlink strobe starts a set load from the store into shadow registers in the array and the combiner. The load waits at most 3 cycles for the store port and takes 2 more, and the shadow is full at most 7 cycles after the strobe. Each sample carries a tag that marks the first sample accepted on or after the strobe. The array swaps to the shadow set at the end of cycle c + 9 for a tagged sample presented in cycle c, as its basis values reach the tap operands, and the combiner swaps its offset at the end of cycle c + 16, as the sample reaches the offset adder. A sample presented in the strobe's own cycle therefore still finds the new set complete.
+A downlink strobe starts a set load from the store into shadow registers in the array and the combiner. The load waits at most 3 cycles for the store port and takes 2 more, and the shadow is full at most 7 cycles after the strobe. Each sample carries a tag that marks the first sample accepted on or after the strobe. The array swaps to the shadow set at the end of cycle c + 10 for a tagged sample presented in cycle c, as its basis values reach the tap operands, and the combiner swaps its offset at the end of cycle c + 17, as the sample reaches the offset adder. A sample presented in the strobe's own cycle therefore still finds the new set complete.
 
 Clocks and resets
 -----------------

@@ -1,0 +1,33 @@
+Integration notes
+=================
+
+The block ``dpd`` is hardened flat and handed over as a macro, one copy for each of the sixteen transmit chains. This page lists what the chip needs to know to place, connect, clock and test it. Ports and registers are in :doc:`interface`.
+
+Placement and pins
+------------------
+
+The block is a rectangle 1.5 times as wide as it is tall. The TX input pins are on the west edge, at the middle, so crest-factor reduction should abut there. The TX output pins are on the east edge toward the upconverter, and the observation input pins on the south edge, west of the centre. Clocks, resets, AXI, ``irq``, slot and scan pins are on the north edge. Every signal pin is on M4 to M7, and the supply pins are on M9.
+
+Signal routing inside the block stops at M7, and M8 and M9 carry its supply mesh. Chip-level signal routing may cross the block on M8 and M9 only where the mesh leaves tracks free, so route over it on the chip's own layers above M9 where it has them.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` divided by two and its rising edges aligned with every other ``clk`` rising edge at the block's pins, because the block times paths between them as ordinary synchronous paths and has no synchronizers between them. The block's Liberty views give each clock pin's insertion delay, which the chip's tree must balance against its neighbours.
+
+``rst_n`` and ``axi_rst_n`` are asynchronous and active low. The block synchronizes each in its own domain with plain flip-flops, so a reset is only seen while its clock runs. Hold each reset low for at least 8 cycles of its own clock with the clock running. Either reset can be applied alone, as the interface page describes.
+
+Power
+-----
+
+VDD and VSS enter on M9. The specification allows a static drop of 2.5% on each rail, and since the block's own drop adds to the chip grid's, the chip must keep its share of the drop to the block's supply pins within what is left of the chip budget.
+
+Test
+----
+
+Scan has sixteen chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at up to 200 MHz with ``scan_en`` at 1 and the tester clock on both clock pins. AXI-domain flops are on chains of their own. Capture uses the functional clocks. The reset synchronizers are not on any chain.
+
+Hand-off views
+--------------
+
+``make views`` writes the GDS, the LEF abstract, Liberty views at the SS, TT and FF corners (each written in a run of its own, so that no view takes another corner's delays), the routed netlist, SPEF and the SDC of each mode. The views of the base design and of the design after the late kit update are built from the same checkout.

@@ -26,8 +26,3 @@ Test
 ----
 
 Scan has sixteen chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at up to 200 MHz with ``scan_en`` at 1 and the tester clock on both clock pins. AXI-domain flops are on chains of their own. Capture uses the functional clocks. The reset synchronizers are not on any chain.
-
-Hand-off views
---------------
-
-``make views`` writes the GDS, the LEF abstract, Liberty views at the SS, TT and FF corners (each written in a run of its own, so that no view takes another corner's delays), the routed netlist, SPEF and the SDC of each mode. The views of the base design and of the design after the late kit update are built from the same checkout.

@@ -101,8 +101,21 @@ module dpd_axi_slave (
   assign local_read_data = address_events ? {26'd0, events} : {26'd0, irq_enable};
 
   logic write_handshake_done;
+  logic address_accept;
+  logic core_reset_seen;
 
   assign write_handshake_done = (~awready | s_axi_awvalid) & (~wready | s_axi_wvalid);
+  assign address_accept = (state == IDLE && s_axi_arvalid) || (state == WRITE_ACCEPT && awready && s_axi_awvalid);
+
+  // We sample the core reset from the address handshake on and keep it until
+  // EXECUTE, because by then the core may have left a reset that the access met.
+  always_ff @(posedge axi_clk) begin
+    if (address_accept) begin
+      core_reset_seen <= core_reset;
+    end else begin
+      core_reset_seen <= core_reset_seen | core_reset;
+    end
+  end
 
   // Response to give when the transaction finishes in this cycle
   logic        finish;
@@ -122,7 +135,7 @@ module dpd_axi_slave (
         finish = 1'b1;
         finish_data = is_write ? 32'd0 : local_read_data;
       end
-      else if (core_reset) begin
+      else if (core_reset || core_reset_seen) begin
         finish = 1'b1;
         finish_error = 1'b1;
       end

@@ -1,10 +1,12 @@
 // The basis generator takes a TX sample or a replayed observation sample and
 // forms the five 12-bit branch values x, x|x|^2, x|x|^4, conj(x), conj(x|x|^2).
-// Four two-stage multipliers serve the seven products of a sample, three of
-// them twice in consecutive cycles, which holds for any sample spacing of two
-// cycles or more. The branch values land together in the output register,
-// which is the first place of every branch delay line, nine cycles after the
-// input register.
+// TX samples land in a port register first and are accepted a cycle later, so
+// that a slot strobe of the same cycle already shows in slot_downlink and
+// slot_new_set. Four two-stage multipliers serve the seven products of a
+// sample, three of them twice in consecutive cycles, which holds for any sample
+// spacing of two cycles or more. The branch values land together in the output
+// register, the first place of every delay line, nine cycles after the input
+// register.
 module dpd_basis #(
   /* verilator lint_off UNUSEDPARAM */
   parameter int TAPS = 3
@@ -40,8 +42,26 @@ module dpd_basis #(
   // that clears the output valid
   localparam int HOLD = 10;
 
+  // Port register at the west pins
+  logic [31:0] port_data;
+  logic        port_valid;
+  logic        port_previous_valid;
+
+  always_ff @(posedge clk) begin
+    port_data <= tx_in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+      port_previous_valid <= 1'b0;
+    end else begin
+      port_valid <= tx_in_valid;
+      port_previous_valid <= port_valid;
+    end
+  end
+
   // Accept logic and input register
-  logic        previous_valid;
   logic        tag_pending;
   logic        tx_accept;
   logic        replay_accept;
@@ -51,13 +71,12 @@ module dpd_basis #(
   logic        sample_replay;
   logic        sample_tag;
 
-  assign tx_accept = tx_in_valid & ~previous_valid & slot_downlink & ~reset;
-  assign replay_accept = replay_valid & adapt_mode & ~adapt_abandon & ~tx_accept & ~reset;
+  assign tx_accept = port_valid & ~port_previous_valid & slot_downlink & ~reset;
+  assign replay_accept = replay_valid & adapt_mode & ~adapt_abandon & ~reset;
   assign tag_now = slot_new_set | tag_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      previous_valid <= 1'b0;
       tag_pending <= 1'b0;
       tx_dropped <= 1'b0;
       tx_overrun <= 1'b0;
@@ -66,10 +85,9 @@ module dpd_basis #(
       sample_tag <= 1'b0;
       datapath_wake <= 1'b0;
     end else begin
-      previous_valid <= tx_in_valid;
       tag_pending <= tag_now & ~tx_accept;
-      tx_dropped <= tx_in_valid & ~slot_downlink;
-      tx_overrun <= tx_in_valid & previous_valid;
+      tx_dropped <= port_valid & ~slot_downlink;
+      tx_overrun <= port_valid & port_previous_valid;
       sample_valid <= tx_accept | replay_accept;
       sample_replay <= replay_accept;
       sample_tag <= tx_accept & tag_now;
@@ -79,7 +97,7 @@ module dpd_basis #(
 
   always_ff @(posedge clk) begin
     if (tx_accept) begin
-      sample <= tx_in_data;
+      sample <= port_data;
     end else if (replay_accept) begin
       sample <= replay_observation;
     end
@@ -177,9 +195,7 @@ module dpd_basis #(
     end
   end
 
-  // Multiplier 1 squares I, then adds the square of Q to give p. The newer
-  // sample wins the multiplier, because two samples one cycle apart only occur
-  // when a TX sample follows a replay pair that an abandon is about to drop.
+  // Multiplier 1 squares I, then adds the square of Q to give p
   logic signed [15:0] square_operand;
   logic signed [23:0] square_high;
   logic signed [23:0] square_low;
@@ -369,15 +385,15 @@ module dpd_basis #(
 
   assign busy = (|valid_at) | basis_valid[0];
 
-  // Two samples one cycle apart only while an abandon drops the older one
-  shared_multiplier_free : assert property (@(posedge clk) disable iff (reset)
-    !(valid_at[0] && valid_at[1]) || (adapt_abandon && replay_at[1] && !replay_at[0]));
+  // Samples two cycles apart or more, also after an abandon
+  shared_multiplier_free : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(valid_at[0] && valid_at[1]));
 
-  // A replay pair loses to a TX sample only in a run being abandoned
-  replay_refused_only_on_abandon : assert property (@(posedge clk) disable iff (reset)
-    !$past(tx_accept && replay_valid && adapt_mode) || adapt_abandon);
+  // Replay pairs and TX samples belong to different slots
+  replay_apart_from_transmit : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(tx_accept && adapt_mode));
 
-  gate_open_while_busy : assert property (@(posedge clk) disable iff (reset)
+  gate_open_while_busy : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !((|stage_valid) || basis_valid[0]) || gate_on);
 
 endmodule

@@ -308,13 +308,13 @@ module dpd_combiner #(
 
   assign busy = row_valid | partial_valid | total_valid | late_valid | error_valid | tx_out_valid | (queue_count != 3'd0);
 
-  queue_never_empty_on_read : assert property (@(posedge clk) disable iff (reset)
+  queue_never_empty_on_read : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !queue_pop || queue_count != 3'd0);
 
-  queue_never_overflows : assert property (@(posedge clk) disable iff (reset)
+  queue_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !reference_valid || queue_count != 3'd4);
 
-  gate_open_for_loads : assert property (@(posedge clk) disable iff (reset)
+  gate_open_for_loads : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(set_word_valid || busy) || gate_on);
 
 endmodule

@@ -193,7 +193,7 @@ module dpd_tap (
   end
 
   // One issue per cycle on the shared multipliers
-  multiplier_issue_once : assert property (@(posedge clk) disable iff (reset)
+  multiplier_issue_once : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     3'(issue_filter_real) + 3'(issue_filter_imag) + 3'(issue_update_real) + 3'(issue_update_imag) <= 3'd1);
 
 endmodule

@@ -321,11 +321,11 @@ module dpd_tap_array #(
     end
   end
 
-  replay_cadence : assert property (@(posedge clk) disable iff (reset)
+  replay_cadence : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(replay_issue && replay_seen) || replay_gap == 3'd3);
 
   // Loads and clears need the gate open
-  gate_open_for_loads : assert property (@(posedge clk) disable iff (reset)
+  gate_open_for_loads : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(set_word_valid || adapt_load || clear_delay || busy) || gate_on);
 
 endmodule

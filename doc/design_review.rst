@@ -16,37 +16,37 @@ The plan was reviewed before any design work by readers who had only the require
      - The error loop met the filter products. Sample n's update came 11 cycles after its filter product, in phase 3 and phase 0, and phase 0 of cycle 12 is sample n + 3's filter product on the same multipliers. The next free pair made the loop 20 cycles.
      - high
      - The error subtract, step shift, round and saturate fit in two stages, so the update enters exactly 10 cycles after the filter, in phases 2 and 3. The delay line is ``TAPS`` + 1 long and the update equation has explicit indices.
-     - bench run ``test=adapt``: accumulators bit-exact against the model, where a delay of 3 or 5 samples gives other values. RTL assertion: no multiplier issued twice in a cycle.
+     - bench run ``test=adapt_delay``: accumulators bit-exact against the model, on a capture where a delay of 3 or 5 samples gives other values. RTL assertion: no multiplier issued twice in a cycle. Both pass (commit 7622ed8).
    * - R2
      - Store words torn or lost. The macros have no write mask, so a write-back rewrote the LO offset from a stale copy, an AXI read-modify-write lost a write-back between its read and its write, and a slot load between the two write-back cycles read half a set.
      - medium
      - Coefficients in words 0 to 2 and the offset in word 3, which write-back never writes. Load, write-back and AXI read-modify-write are indivisible, and an AXI write to the set under adaptation ends with SLVERR.
-     - bench run ``test=store``: a slot strobe and an AXI write at each cycle of a write-back, store read back against the model.
+     - bench run ``test=writeback``: a slot strobe and an AXI write at each cycle of a write-back, store read back against the model. Passes.
    * - R3
      - A saturated coefficient changed sign. An accumulator at 2^19 - 1 rounded to 8,192, which is -8,192 in 14 bits, and the fit locked there.
      - medium
      - Round, then saturate to 14 bits.
-     - bench run ``test=saturate``: sets at full-scale positive and negative accumulators, and an adaptation driven into accumulator and error saturation.
+     - bench run ``test=saturation``: sets at full-scale positive and negative accumulators, and adaptations that the model shows clamping the accumulator and the error, read back bit-exact. Passes.
    * - R4
      - Core-to-AXI events were lost. A one-cycle pulse launched on the ``clk`` edge between two AXI edges was gone before the next AXI edge.
      - medium
      - Every transfer between the domains is a level held until acknowledged.
-     - bench run ``test=events``: events raised on both ``clk`` phases, each seen exactly once in ``EVENTS`` and on ``irq``.
+     - bench run ``test=events``: events raised on both ``clk`` phases, each seen exactly once in ``EVENTS`` and on ``irq``. Passes.
    * - R5
      - Synchronous reset missed gated flops. With the array's gate closed during reset, its valid pipeline stayed unknown and gave a spurious ``tx_out_valid`` when the gate opened.
      - high
      - Every gate enable is ORed with its domain's synchronized reset and comes from flops on the ungated root.
-     - bench run ``test=reset``: reset with every gate closed, no spurious output. Four-state reset simulation of the netlist.
+     - bench run ``test=idle_reset``: reset with every gate closed and a finished snapshot and a waiting run behind them, no spurious output, status cleared. Passes. Four-state reset simulation of the netlist: own script, see the run records.
    * - R6
      - A downlink strobe during adaptation let pending updates land on the newly loaded set, or delayed the first TX sample to 34 cycles. An uplink strobe cut samples still in the forward pipeline.
      - high
      - Valid bits in every stage. A downlink strobe abandons the run in one cycle with no write-back and reports it. The new set is in the array before the first sample reaches it. Adaptation starts only once the forward pipeline is empty.
-     - bench run ``test=abandon``: a downlink strobe at each of the 16 loop phases, nothing written back, first sample after the strobe 20 cycles late, like any other.
+     - bench run ``test=abandon``: a downlink strobe at each of the 16 loop phases, nothing written back, first sample after the strobe 20 cycles late, like any other. Passes.
    * - R7
      - An AXI reset cleared the core's configuration, because the only register file was on ``axi_clk``, and the live basis shifts changed mid-slot.
      - medium
      - Configuration lives in ``u_regs`` on ``clk`` and only ``rst_n`` clears it.
-     - bench run ``test=reset``: AXI reset alone during transmission with the output bit-exact throughout, and an access in the first cycle after each reset.
+     - bench run ``test=resets``: AXI reset alone during transmission with the output bit-exact throughout, and an access in the first cycle after each reset. Passes.
    * - R8
      - Idle power over budget. ``u_store`` with about 1,150 flops stayed clocked, and SLVT leakage at SS 100 C at the allowed 32% made idle about 17 to 19% of full load.
      - medium

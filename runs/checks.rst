@@ -1,0 +1,168 @@
+checks: the block's own checks on the first routed layout
+==========================================================
+
+This run took the seven checks of ``scripts/checks.mk`` through the first
+routed layout of the block, the flow's ``6_final`` results from the RTL of
+commit 7622ed8. The floorplan DEF is that of the same flow run. Each check was
+also run on its bad case in ``tests/cases`` (``make checks-bad``), and each
+failed there with the message that the case is written for.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 40 10 12
+
+   * - check
+     - read
+     - figure
+     - limit
+     - result
+   * - scan shift at 200 MHz
+     - routed netlist, nets renamed (below)
+     - 16 chains of 574, 575 (fourteen of them) and 114 flops, 8,738 scan flops in all, each pattern out in order
+     - every chain
+     - pass
+   * - four-state reset
+     - routed netlist
+     - no control output unknown in any cycle after reset, with the clock gates free and with all six held closed before reset. 32 output samples followed the downlink strobe.
+     - none unknown
+     - pass
+   * - starting utilization
+     - floorplan DEF
+     - 52.2% with plain flops, 54.2% with the scan flops. Die 219.21 x 147.48 um, core 215.14 x 143.10 um.
+     - 52% ± 0.5
+     - pass
+   * - clock skew
+     - routed database, extracted
+     - ``clk`` 58.9, 46.6 and 40.7 ps at SS, TT and FF, ``axi_clk`` 2.7, 3.8 and 5.2 ps. ``clk`` insertion delay 177 to 236 ps at SS.
+     - 80 ps
+     - pass
+   * - SLVT share
+     - routed netlist
+     - 4,709 of 58,460 instances, 8.1%
+     - 32%
+     - pass
+   * - idle standard-cell power
+     - routed layout and its SPEF, SS
+     - 1.874 mW idle against 26.483 mW at full load, 7.1%
+     - 15%
+     - pass
+   * - banned cells
+     - routed netlist
+     - none of 58,460 instances
+     - 10%
+     - pass
+
+The skew report shows that the macro clock pins set both ends of the spread.
+The store macros are the earliest sinks and the TX capture macros the latest,
+and the registers alone spread by 34.5 ps at SS:
+
+.. code-block:: text
+
+   SS clk: 8636 sinks, 10 of them macro clock pins
+   SS clk: insertion delay 177.2 to 236.1 ps, mean 197.5 ps
+   SS clk: earliest u_store.u_memory[1].u_sram.u_macro/clk, latest u_capture.u_tx_memory[2].u_sram.u_macro/clk
+   SS clk: skew 34.5 ps among the registers alone
+   SS clk: skew 58.9 ps, limit 80 ps
+
+The workload passed on the routed netlist, and its two windows gave these
+figures at SS, 100 C:
+
+.. code-block:: text
+
+   FIGURE full_load_start_ns 2680.4
+   FIGURE full_load_end_ns 4828.3
+   FIGURE idle_start_ns 20163.7
+   FIGURE idle_end_ns 21971.7
+   BENCH PASS
+   full_load cells   26.4829 mW, of which leakage   0.5021 mW, macros   1.3104 mW, pins annotated 100.0%
+   idle      cells    1.8740 mW, of which leakage   0.7195 mW, macros   1.2890 mW, pins annotated 100.0%
+   IDLE POWER PASS: idle 7.1% of full load, limit 15%
+
+A later routed copy in ``build/route`` gave the same verdicts for the checks
+that read no simulation: ``clk`` skew 60.1, 48.1 and 42.6 ps, SLVT 8.2%, no
+banned cell, and the reset check passed on it.
+
+Cause and fix
+-------------
+
+The routed netlist gives eight clock buffers the names of the nets that they
+drive (``macro_clock_2`` to ``macro_clock_7``, ``macro_clock_trunk_0`` and
+``macro_clock_trunk_1``). Verilog keeps instances and nets in one name space,
+so the two-state simulator refuses the netlist, and the scan and power checks
+fail on it as it stands:
+
+.. code-block:: text
+
+   %Error: build/checks_scratch/snapshot/6_final.v:67303:23: Unsupported in C: Instance has the same name as variable: 'macro_clock_2'
+   SCAN SHIFT FAIL: the testbench does not build on build/checks_scratch/snapshot/6_final.v
+
+The four-state simulator only warns. The scan and power figures above come from
+a copy of the netlist whose eight nets got a ``_net`` suffix, which changes no
+instance or pin name. The fix belongs in the clock-tree scripts, which must
+name the new nets apart from their buffers. The copies in ``build/route`` still
+have the clash.
+
+The kit's flop and clock-gate models update their outputs in the active region.
+In a test of three scan flops, the one behind two clock buffers took the bit
+that its driver had just loaded, and the chain came out one flop short. The
+two-state checks therefore replace the sequential cells with models that update
+on nonblocking assignments, and keep the kit's models for every other cell.
+With them the workload passes on the routed netlist. The four-state check keeps
+the kit's models, because their tables give a flop an unknown value on an
+unknown clock edge, which is the pessimism that the reset check needs.
+
+Before routing, the skew figure depends on the parasitic estimate. In the open
+timer the estimate left the clock nets without wires when the clocks were made
+propagated after it, which gave 43.8 ps at TT where the layout tool gave 98.1 ps
+on the same DEF. The script now makes the clocks propagated first, and both
+tools then give 98.1 ps. On the routed layout the check extracts the wires
+itself when it has no SPEF, and then agrees with the flow's SPEF (58.9 ps at SS
+in both).
+
+The flow sizes the core for 52% on the synthesized netlist and swaps in the
+scan flops inside the floorplan step, so the floorplan DEF already holds the
+larger scan flops. The check counts them at the size of their plain twins, as
+the specification sizes the outline, and prints the figure with the scan flops
+beside it.
+
+================================  =====================  =====================
+Figure                            tree, before routing   routed
+================================  =====================  =====================
+``clk`` skew at SS                63.6 ps (estimated)    58.9 ps (extracted)
+``clk`` insertion delay at SS     186 to 249 ps          177 to 236 ps
+``axi_clk`` skew at SS            1.7 ps                 2.7 ps
+Utilization without fill          56.1% (place_04)       55.9%
+SLVT share                        7.9% (place_04)        8.1%
+Scan flops on the chains          8,704 (place_04)       8,738
+================================  =====================  =====================
+
+Each two-state testbench takes 7 minutes (scan) or 12 minutes (with tracing)
+to build on 4 threads, and its runs take seconds. The other checks take under
+two minutes each.
+
+Unchecked
+---------
+
+The power figures come from a zero-delay simulation, so glitches are not
+counted. The macros have a typical view only, so their power is listed but not
+judged, and the skew figures that involve macro clock pins are estimates. The
+skew check uses one extraction corner for all three timing corners. The scan
+check shifts only, and tries no capture and no pattern through the logic. The
+reset check drives one sequence of accesses and samples after reset.
+
+Before routing, the estimate read from the tree database (``4_cts.odb``) gave
+63.6 ps at SS, and the same database read as DEF gave 97.9 ps, with more wire
+delay on the same nets. The cause was not found, so figures before routing
+should be read from the database and taken as rough.
+
+The banned-cell count follows the drive in the cell's name. It counts the
+fractional clock inverters (``CKINVDCx5p33``, ``CKINVDCx6p67``,
+``CKINVDCx9p33``) as banned, which the flow's list of barred cells does not
+bar. None of them is in the routed netlist.
+
+The placed DEF in ``build/place`` is still that of place_04, older than the
+floorplan that the utilization check reads, so its placed figure belongs to
+the earlier netlist.

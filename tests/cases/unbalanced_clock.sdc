@@ -1,0 +1,2 @@
+# Clock of the unbalanced clock case, in ps
+create_clock -name clk -period 1000 [get_ports clk]

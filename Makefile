@@ -1,4 +1,4 @@
-# Build of the dpd block: synthesis, floorplan and placement
+# Build of the dpd block: synthesis to GDS
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -40,6 +40,8 @@ RESULTS = $(FLOW_WORK)/results/asap7/dpd/base
 PLACE_DIR = $(BUILD_DIR)/place
 PLACED_DEF = $(PLACE_DIR)/dpd.def
 PLACED_NETLIST = $(PLACE_DIR)/dpd.v
+ROUTE_DIR = $(BUILD_DIR)/route
+ROUTED_DEF = $(ROUTE_DIR)/dpd.def
 EQUIV_DIR = $(BUILD_DIR)/equivalence
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -48,7 +50,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST=$(CURDIR)/$(SYNTH_NETLIST) \
        NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place check check-case equiv image early counts clean
+# From the clock tree on, every stage is timed at the slow and the fast corner.
+ORFS_CORNERS = $(ORFS) CORNERS="slow fast"
+
+# A DEF beside a stage's database, for the checks and pictures outside the flow
+define stage_def
+	$(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$(1)_def \
+	  ODB_FILE=$(CURDIR)/$(RESULTS)/$(1).odb DEF_FILE=$(CURDIR)/$(RESULTS)/$(1).def > /dev/null
+endef
+
+.PHONY: all synth floorplan place cts grt droute fill route check check-case equiv image route-image \
+        early signoff-timing signoff counts clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -87,6 +99,46 @@ $(PLACED_DEF): $(RESULTS)/3_6_place_repair_timing.odb flow/place_report.tcl $(FU
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_7_place_report \
 	  PLACED_DEF=$(CURDIR)/$(PLACED_DEF) PLACED_NETLIST=$(CURDIR)/$(PLACED_NETLIST)
 
+# Clock trees
+# The stock clock tree step reads 3_place.odb, which the flow copies from before
+# the timing repair on the legal placement, so the repaired placement goes there.
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb flow/cts_prepare.tcl flow/cts_finish.tcl \
+                      flow/hold_buffers.tcl $(FUNC_SDC)
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS_CORNERS) do-cts
+	$(call stage_def,4_cts)
+
+# Global route, with repair on its parasitics, then detailed route and fill
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route_layers.tcl
+	$(ORFS_CORNERS) do-5_1_grt
+	$(call stage_def,5_1_grt)
+
+droute: $(RESULTS)/5_2_route.odb
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS_CORNERS) do-5_2_route
+	$(call stage_def,5_2_route)
+
+fill: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS_CORNERS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_def,5_route)
+
+# Final views: extraction and report, GDS, and the files that sign-off reads
+route: $(ROUTED_DEF)
+
+$(ROUTED_DEF): $(RESULTS)/5_route.odb flow/final_prepare.tcl flow/final_timing.tcl flow/hold_buffers.tcl
+	$(ORFS_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ROUTE_DIR)
+	cp $(RESULTS)/6_final.gds $(ROUTE_DIR)/dpd.gds
+	cp $(RESULTS)/6_final.v $(ROUTE_DIR)/dpd.v
+	cp $(RESULTS)/6_final.def $@
+
 # Checks of the placed block
 check: $(PLACED_DEF)
 	python3 scripts/check_layout.py --def $(PLACED_DEF) --floorplan-def $(RESULTS)/2_floorplan.def \
@@ -107,8 +159,24 @@ $(PLACE_DIR)/dpd.png: $(PLACED_DEF) scripts/layout_image.tcl
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(PLACE_DIR)/image.log 2>&1
 	test -s $@
 
+route-image: $(ROUTE_DIR)/dpd.png
+
+$(ROUTE_DIR)/dpd.png: $(ROUTED_DEF) scripts/layout_image.tcl
+	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(ROUTE_DIR)/image.log 2>&1
+	test -s $@
+
 early: $(PLACED_DEF)
 	signoff run signoff/dpd.toml --early $(PLACED_DEF) -j $(THREADS)
+
+# Sign-off of the routed block: slack and electrical checks between layouts,
+# and the whole run, which needs about an hour and much memory.
+signoff-timing: $(ROUTED_DEF)
+	signoff run signoff/dpd.toml --only slack,electrical --out $(BUILD_DIR)/signoff_route -j $(THREADS)
+
+signoff: $(ROUTED_DEF)
+	signoff run signoff/dpd.toml --out $(BUILD_DIR)/signoff_full -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) checks
 
 # Cell counts at both accepted sizes of the tap array
 counts:
@@ -117,4 +185,8 @@ counts:
 
 # The build folder itself may be a link, so only its contents go.
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(EQUIV_DIR) $(BUILD_DIR)/taps3 $(BUILD_DIR)/taps2
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(ROUTE_DIR) $(EQUIV_DIR) $(BUILD_DIR)/taps3 $(BUILD_DIR)/taps2 \
+	  $(BUILD_DIR)/checks $(BUILD_DIR)/check_cases
+
+# The project's own checks, which read the variables above
+include scripts/checks.mk

@@ -31,13 +31,15 @@ export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 
 # Floorplan
 # Each capture channel holds the 1 um macro halos on both sides, so 7 um leaves
-# 5 um of rows. The floorplan script widens the store channel past 24 um when
-# u_store needs more room.
+# 5 um of rows. The store channel starts at 35 um, because the tree, repair and
+# hold buffers add about 70% to u_store's cells there and both macros' pin
+# edges face it. The floorplan script widens it further when u_store needs more
+# room.
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 2
 export CAPTURE_CHANNEL = 7
-export STORE_CHANNEL = 24
+export STORE_CHANNEL = 35
 export BAND_DENSITY = 0.55
 export REGION_DENSITY = 0.60
 export MACRO_ROWS_HALO_X = 1
@@ -68,3 +70,36 @@ export SCAN_CHAINS = 16
 export SCAN_AXI_CHAINS = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
+
+# Corners from the clock tree on
+# The root Makefile runs these stages with CORNERS = slow fast, so that hold is
+# repaired at FF as well. The macros have one view, which serves both corners.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+# The tree builder trades skew for slack unless it is bounded. The 40 ps leave
+# room under the specification's 80 ps for the macro pins and for routing.
+export CTS_ARGS = -max_skew 40 -apply_ndr half
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export CLOCK_SKEW_LIMIT = 80
+export CLOCK_ROUTING_RESERVE = 20
+export MACRO_CLOCK_EARLY = 50
+export HOLD_SLACK_MARGIN = 10
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+
+# Global route
+# The hook sets the layers' capacity adjustments. The stock arguments leave out
+# -allow_congestion, so a route that runs out of tracks stops the flow here.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+
+# Fill
+# Decap cells placed after routing can break spacing to the wires, so the rows
+# are filled with plain filler cells, of each flavour for its own implant.
+override export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

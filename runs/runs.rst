@@ -1,21 +1,31 @@
 Runs
 ====
 
-Every run of the block's RTL through the flow, in order. Slacks are in ps at
-the slow corner (SS, 0.63 V, 100 C) in functional mode, with ideal clocks, 5%
-derates and the specification's uncertainties. Overflow is that of the
-timing-driven global placement, and area is the report's design area, cells
-and macros together. Nothing is routed yet, so no run has a DRC count.
+Every run of the block's RTL through the flow, in order. Slacks are in ps in
+functional mode, with 5% derates and the specification's uncertainties. WNS and
+TNS are at the slow corner (SS, 0.63 V, 100 C). Hold is at the slow corner with
+ideal clocks before the clock tree, and at the fast corner (FF) after it.
+Routed runs are timed by sign-off on its own extraction, the others by the
+flow's estimates. Overflow is that of the timing-driven global placement up to
+the clock tree, and then the tracks over the global router's adjusted
+capacity. Area is the report's design area, cells and macros together.
 
-=========  ==================================  ===========  =======  =========  ====  ========  ====  =========
-Run        Change                              Stage        WNS      TNS        Hold  Overflow  DRC   Area um2
-=========  ==================================  ===========  =======  =========  ====  ========  ====  =========
-place_01   first placement of the RTL          placement    -443.1   -84,866.8  -9.0  0.098     n/a   17,259
-place_02   timing repair after placement       placement    +17.7    0          +0.3  0.098     n/a   17,204
-place_03   repair held to the allowed cells    placement    +7.2     0          +0.3  0.098     n/a   17,510
-place_04   wider mesh spacing, narrower        placement    +21.0    0          +6.2  0.098     n/a   17,394
+=========  ==================================  ===========  =======  =========  =====  ========  ====  =========
+Run        Change                              Stage        WNS      TNS        Hold   Overflow  DRC   Area um2
+=========  ==================================  ===========  =======  =========  =====  ========  ====  =========
+place_01   first placement of the RTL          placement    -443.1   -84,866.8  -9.0   0.098     n/a   17,259
+place_02   timing repair after placement       placement    +17.7    0          +0.3   0.098     n/a   17,204
+place_03   repair held to the allowed cells    placement    +7.2     0          +0.3   0.098     n/a   17,510
+place_04   wider mesh spacing, narrower        placement    +21.0    0          +6.2   0.098     n/a   17,394
            clean-up at the scan ports
-=========  ==================================  ===========  =======  =========  ====  ========  ====  =========
+cts_01     placement regions removed before    clock tree   n/a      n/a        n/a    n/a       n/a   n/a
+           the tree
+cts_02     macro clock buffers, AXI root       clock tree   +15.7    0          +10.0  n/a       n/a   n/a
+           pads, hold repair at two corners
+route_01   first routed layout, store channel  GDS          +29.0    0          +7.8   21        0     17,334
+           35 um, M6 and M7 adjusted 15%
+route_02   port buffers put back and held      GDS          +18.2    0          +9.0   29        0     17,340
+=========  ==================================  ===========  =======  =========  =====  ========  ====  =========
 
 Each run has a record beside this file.
 

@@ -43,3 +43,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register and window word is 32 bits wide, so address bits 1:0 are ignored, as the interface specifies"

@@ -40,7 +40,7 @@ Units
      - ``dpd_axi_slave``
      - AXI4-Lite protocol, read data, event shadow, ``irq``, and the request to the core, on ``axi_clk``
 
-Technology cells sit behind wrappers: ``dpd_sram_256x64``, ``dpd_sram_64x256``, ``dpd_clock_gate`` and ``dpd_reset_sync``. The planned size is ``TAPS`` = 3, 15 tap cells.
+Technology cells sit behind wrappers: ``dpd_sram_256x64``, ``dpd_sram_64x256``, ``dpd_clock_gate`` and ``dpd_reset_sync``. The array is built with ``TAPS`` = 2, 10 tap cells. The specification accepts 2 or 3 taps per branch, and we took the size whose placed instance count comes nearest the planned 50,000: 50,700 at 2 taps against 62,341 at 3 (see the run table, size by tap count).
 
 Arithmetic
 ----------
@@ -85,7 +85,7 @@ A coefficient is held as two 20-bit accumulators (aI, aQ). The filter uses c = (
 For sample n, with φb(n - t) the basis value of branch b of the sample t positions back in the delay line:
 
 - P(b, t) = c(b, t)·φb(n - t), a complex product: P.I = c.I·φ.I - c.Q·φ.Q and P.Q = c.I·φ.Q + c.Q·φ.I
-- S(n) = Σ over b and t of P(b, t), kept exact (31 bits)
+- S(n) = Σ over b and t of P(b, t), kept exact (31 bits at 3 taps)
 - y(n) = sat16(rnd(S(n), 8) + lo), for I and Q apart, where lo is the set's LO-leakage offset
 
 With branch x at its reset shift, c(0, 0) = 4,096 and every other coefficient zero, y is x rounded to a multiple of 16, plus lo. Delay-line entries from before the first sample after a clear count as zero. The delay lines are cleared at reset, at the start of each adaptation pass, and when the array returns to transmit after a run.
@@ -149,7 +149,7 @@ In adaptation a sample takes four cycles, phases 0 to 3. The two multipliers of 
      - 1, 2
    * - complex halves (two products added or subtracted)
      - 2, 3
-   * - adder tree over 15 cells
+   * - adder tree over the tap cells
      - 4, 5, 6
    * - error subtract and step shift
      - 7

@@ -1,6 +1,6 @@
 // Transmit digital predistortion block
 module dpd #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        axi_clk,

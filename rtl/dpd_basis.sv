@@ -9,7 +9,7 @@
 // register.
 module dpd_basis #(
   /* verilator lint_off UNUSEDPARAM */
-  parameter int TAPS = 3
+  parameter int TAPS = 2
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic         clk,

@@ -4,7 +4,7 @@
 // write-back take 2 cycles, an AXI read 1 and an AXI read-modify-write 3, and a
 // waiting slot load always goes first, so it starts within 3 cycles.
 module dpd_coefficient_store #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic                   clk,
   input  logic                   reset,

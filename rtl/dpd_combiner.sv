@@ -5,7 +5,7 @@
 // the tree from the reference instead, so the error needs only a step shift,
 // a rounding and a saturation after it.
 module dpd_combiner #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic                 clk,
   input  logic                 reset,

@@ -4,7 +4,7 @@
 // the acknowledge is held until the request drops. Core events are held here as
 // levels until the AXI domain has taken them.
 module dpd_registers #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        reset,

@@ -5,7 +5,7 @@
 // takes four cycles, and the loop from filter operands to new coefficient 16.
 // The row control is kept once per row and drives every cell of the row.
 module dpd_tap_array #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic                 clk,
   input  logic                 reset,

@@ -34,11 +34,15 @@ Size by tap count
 
 ``make counts`` synthesizes the block at both tap counts that the
 specification accepts. Area is that of the synthesized cells and the ten
-macros (8,730 um2 of it).
+macros (8,730 um2 of it). Placed is the number of components in the placed
+DEF (cells, welltaps, port buffers and macros) from ``make place`` on the RTL
+of commit d8049e6 at each count, in the same floorplan scripts. The
+specification plans about 50,000 instances, so the block is built at 2 taps,
+the count nearer to it.
 
-====  ======  =========  ========  ======  ======  ============
-TAPS  Cells   Registers  Area um2  LVT     SLVT    Barred cells
-====  ======  =========  ========  ======  ======  ============
-3     52,869  8,708      15,847    16.5%   12.4%   0
-2     41,747  7,138      14,294    15.5%   9.5%    0
-====  ======  =========  ========  ======  ======  ============
+====  ======  =========  ========  ======  ======  ============  ======
+TAPS  Cells   Registers  Area um2  LVT     SLVT    Barred cells  Placed
+====  ======  =========  ========  ======  ======  ============  ======
+3     52,869  8,708      15,847    16.5%   12.4%   0             62,341
+2     41,747  7,138      14,294    15.5%   9.5%    0             50,700
+====  ======  =========  ========  ======  ======  ============  ======

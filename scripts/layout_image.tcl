@@ -13,4 +13,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width 900 $::env(LAYOUT_IMAGE)
+set width 900
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set width $::env(LAYOUT_WIDTH)
+}
+save_image -width $width $::env(LAYOUT_IMAGE)

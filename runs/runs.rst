@@ -25,6 +25,7 @@ cts_02     macro clock buffers, AXI root       clock tree   +15.7    0          
 route_01   first routed layout, store channel  GDS          +29.0    0          +7.8   21        0     17,334
            35 um, M6 and M7 adjusted 15%
 route_02   port buffers put back and held      GDS          +18.2    0          +9.0   29        0     17,340
+route_03   two taps per branch, sign-off pass  GDS          +29.9    0          +10.3  15        0     15,496
 =========  ==================================  ===========  =======  =========  =====  ========  ====  =========
 
 Each run has a record beside this file.

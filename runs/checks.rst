@@ -179,7 +179,7 @@ copy.
 ==========================  ==============================================  ==========  ======
 Check                       Figure                                          Limit       Result
 ==========================  ==============================================  ==========  ======
-scan shift at 200 MHz       16 chains, 7,168 scan flops, every pattern out  every chain pass
+scan shift at 200 MHz       16 chains, 7,168 scan flops, every pattern out  all chains  pass
 four-state reset            no control output unknown, gates free and       none        pass
                             gates closed before reset
 starting utilization        52.1% with plain flops (54.0% with scan flops)  52%         pass

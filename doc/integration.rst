@@ -6,7 +6,7 @@ The block ``dpd`` is hardened flat and handed over as a macro, one copy for each
 Placement and pins
 ------------------
 
-The block is a rectangle 1.5 times as wide as it is tall. The TX input pins are on the west edge, at the middle, so crest-factor reduction should abut there. The TX output pins are on the east edge toward the upconverter, and the observation input pins on the south edge, west of the centre. Clocks, resets, AXI, ``irq``, slot and scan pins are on the north edge. Every signal pin is on M4 to M7, and the supply pins are on M9.
+The block is a rectangle 1.5 times as wide as it is tall. The TX input pins are on the west edge, at the middle, so crest-factor reduction should abut there. The TX output pins are on the east edge toward the upconverter, and the observation input pins on the south edge, west of the centre. Clocks, resets, AXI, ``irq``, slot and scan pins are on the north edge. Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, and the supply pins are on M9.
 
 Signal routing inside the block stops at M7, and M8 and M9 carry its supply mesh. Chip-level signal routing may cross the block on M8 and M9 only where the mesh leaves tracks free, so route over it on the chip's own layers above M9 where it has them.
 

@@ -115,6 +115,8 @@ Transmit path
 
 A sample is accepted when ``tx_in_valid`` is high at a rising edge of ``clk`` in a downlink slot. The predistorted sample leaves on ``tx_out_data`` with ``tx_out_valid`` high for one cycle, exactly 20 cycles later: a sample presented in cycle c appears in cycle c + 20. The latency is the same for every sample, including the first one after a set switch, a reset or an adaptation pass. Samples keep their order and spacing.
 
+The filter history, the ``TAPS`` - 1 earlier samples that each output also depends on, is zero after a core reset and after every adaptation run, finished or abandoned. So the first sample of a downlink slot that follows a run sees zeros behind it, and never the observation samples that the run replayed.
+
 ``tx_in_valid`` must not be high in two consecutive cycles. A sample whose previous cycle also had ``tx_in_valid`` high is dropped and sets the event ``TX_OVERRUN``, so three in a row lose the second and the third. ``tx_out_data`` holds the last output sample while ``tx_out_valid`` is low. Its value before the first output sample after reset is undefined.
 
 Slots and coefficient sets
@@ -135,7 +137,9 @@ A set is read from the coefficient store when the strobe arrives, so an AXI writ
 Capture
 -------
 
-Writing 1 to ``CONTROL.CAPTURE_START`` arms a capture of N = ``CAPTURE_CONFIG.LENGTH_MINUS_ONE`` + 1 samples from each stream, with the configuration as it stands at that write. The TX capture takes the first N samples that leave on ``tx_out_data`` from the first output sample after the write onwards (the first one at cycle c0). The observation capture takes the first N samples with ``obs_in_valid`` high in cycle c0 + ``OBS_DELAY`` or later. Sample s of each stream is stored at window address 4s. When both streams are complete, ``STATUS.CAPTURE_VALID`` is set, ``STATUS.CAPTURE_BUSY`` clears and the event ``CAPTURE_DONE`` is set. Samples are taken whenever they come, so a capture may span several downlink slots.
+Writing 1 to ``CONTROL.CAPTURE_START`` arms a capture of N = ``CAPTURE_CONFIG.LENGTH_MINUS_ONE`` + 1 samples from each stream, with the configuration as it stands at that write. The TX capture takes the first N samples that leave on ``tx_out_data`` from the first output sample after the write onwards (the first one at cycle c0). The observation capture takes the first N samples with ``obs_in_valid`` high in cycle c0 + ``OBS_DELAY`` or later. Sample s of each stream is stored at window address 4s.
+
+``OBS_DELAY`` is the loop delay from the ``tx_out`` pins through the upconverter, the amplifier and the observation receiver back to the ``obs_in`` pins, in cycles, from 0 to 1,023. With it set to the loop delay, observation sample s is the amplifier's response to TX sample s. For example, a loop of 100 samples at 552.96 Msps is 200 cycles, and the observation capture then starts 200 cycles after the TX capture. The block does not check the value, and a wrong one leaves the two snapshots misaligned, so a fit from them pulls the coefficients toward zero. When both streams are complete, ``STATUS.CAPTURE_VALID`` is set, ``STATUS.CAPTURE_BUSY`` clears and the event ``CAPTURE_DONE`` is set. Samples are taken whenever they come, so a capture may span several downlink slots.
 
 A new ``CAPTURE_START`` clears ``CAPTURE_VALID`` and restarts the capture, also while one is running. While an adaptation run is active (``ADAPT_BUSY``), ``CAPTURE_START`` is refused with SLVERR and nothing changes, because the replay is reading the snapshot.
 
@@ -144,7 +148,7 @@ Adaptation
 
 Writing 1 to ``CONTROL.ADAPT_START`` sets ``STATUS.ADAPT_PENDING``. A run starts when all of these hold: a request is pending, the block is in an uplink slot, ``CAPTURE_VALID`` is 1, no capture is running, and the transmit pipeline is empty. It then clears ``ADAPT_PENDING``, sets ``ADAPT_BUSY``, latches ``ADAPT_CONFIG``, and loads set ``ADAPT_CONFIG.SET`` into the array.
 
-A run is ``PASSES_MINUS_ONE`` + 1 passes over the N captured sample pairs, one pair every 4 cycles. Each pass starts with empty delay lines and ends when the last update has landed. After the last pass the coefficients are written back into words 0 to 2 of the same set, word 3 (the LO-leakage offset) is left as it was, ``ADAPT_BUSY`` clears and ``ADAPT_DONE`` is set. The fitted coefficients are exactly those of the delayed-LMS equations of the specification.
+A run is ``PASSES_MINUS_ONE`` + 1 passes over the N captured sample pairs, one pair every 4 cycles. The first pass starts from the accumulators of the latched set as the store holds them at the start of the run. Each pass starts with empty delay lines and ends when the last update has landed. An uplink strobe during a run changes nothing in it. It neither loads nor swaps a set, whatever its ``slot_set``, and the run goes on with the latched set and writes back into it. After the last pass the coefficients are written back into words 0 to 2 of the same set, word 3 (the LO-leakage offset) is left as it was, ``ADAPT_BUSY`` clears and ``ADAPT_DONE`` is set. The fitted coefficients are exactly those of the delayed-LMS equations of the specification.
 
 A downlink strobe during a run, before its write-back has started, abandons the run. Nothing is written back, ``ADAPT_BUSY`` clears, ``ADAPT_ABANDONED`` is set and the request is not kept. The strobe's set is then loaded as for any downlink strobe, and the first TX sample of the slot has the normal latency. A downlink strobe during the write-back waits for it, and the run counts as done.
 
@@ -172,6 +176,7 @@ Each reset pin enters a two-flop synchronizer and a register tree, so the logic 
 - While the core is in reset, an AXI access to a core register (every register but ``EVENTS`` and ``IRQ_ENABLE``) or to a memory window ends with SLVERR, and nothing is written. An access accepted once the core has left reset is served normally.
 - An access in progress in the core when ``rst_n`` asserts ends with SLVERR. A register write may have landed or not, and is reset anyway. A store write leaves the word old or new.
 - An access in progress when ``axi_rst_n`` asserts gets no response. Its effect in the core is undefined, but a store word is never left half written.
+- The core finishes such an access on its own, since a store read-modify-write cannot be cut. An access accepted after the AXI reset is passed to the core only once that earlier access is finished, so it always gets its own response. It waits at most 16 cycles for this, on top of its normal service time.
 
 Register map
 ------------
@@ -279,6 +284,10 @@ Ordering
      - cannot happen, since strobes are at least 32 cycles apart
    * - downlink strobe against a running adaptation
      - the run is abandoned as above, unless its write-back has started
+   * - uplink strobe against a running adaptation
+     - nothing changes in the run, and no set is loaded
+   * - AXI access accepted after an AXI reset, while the core still serves an access from before it
+     - the new access waits until the old one is finished, and gets its own response
    * - uplink strobe with TX samples still in the pipeline
      - those samples leave normally. Adaptation waits until the pipeline is empty
    * - TX samples in an uplink slot

@@ -99,6 +99,7 @@ module dpd #(
   logic [13:0] core_address;
   logic [31:0] core_write_data;
   logic        core_ack;
+  logic        core_busy;
   logic [31:0] core_read_data;
   logic        core_error;
   logic [5:0]  event_request;
@@ -216,6 +217,7 @@ module dpd #(
     .core_address    (core_address),
     .core_write_data (core_write_data),
     .core_ack        (core_ack),
+    .core_busy       (core_busy),
     .core_read_data  (core_read_data),
     .core_error      (core_error),
     .event_request   (event_request),
@@ -232,6 +234,7 @@ module dpd #(
     .request_address          (core_address),
     .request_write_data       (core_write_data),
     .ack                      (core_ack),
+    .busy                     (core_busy),
     .response_data            (core_read_data),
     .response_error           (core_error),
     .capture_done             (capture_done),

@@ -32,6 +32,7 @@ module dpd_axi_slave (
   output logic [13:0] core_address,
   output logic [31:0] core_write_data,
   input  logic        core_ack,
+  input  logic        core_busy,
   input  logic [31:0] core_read_data,
   input  logic        core_error,
 
@@ -194,8 +195,11 @@ module dpd_axi_slave (
           end
         end
 
+        // After an AXI reset the core may still be serving the access that the
+        // reset withdrew, and its acknowledge would answer the new one. So a
+        // new request waits until the core is idle again.
         EXECUTE: begin
-          if (!finish && !core_ack) begin
+          if (!finish && !core_busy) begin
             request <= 1'b1;
             state <= CORE_ACCESS;
           end

@@ -14,6 +14,7 @@ module dpd_registers #(
   input  logic [13:0] request_address,
   input  logic [31:0] request_write_data,
   output logic        ack,
+  output logic        busy,
   output logic [31:0] response_data,
   output logic        response_error,
 
@@ -180,6 +181,8 @@ module dpd_registers #(
   assign store_access_write_data = write_data;
 
   // Handshake with the AXI domain
+  assign busy = state != IDLE;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;

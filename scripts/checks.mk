@@ -224,6 +224,7 @@ endef
 
 SCAN_CASE = check-scan SCAN_NETLIST=tests/cases/broken_scan_chain.v
 RESET_CASE = check-reset RESET_NETLIST=tests/cases/gate_closed_in_reset.v
+HISTORY_CASE = check-reset RESET_NETLIST=tests/cases/uncleared_history.v
 UTILIZATION_CASE = check-utilization FLOORPLAN_DEF=tests/cases/crowded_floorplan.def \
                    UTILIZATION_DEF=tests/cases/crowded_floorplan.def
 SKEW_CASE = check-skew CLOCK_LAYOUT=tests/cases/unbalanced_clock.def CLOCK_SDC=tests/cases/unbalanced_clock.sdc
@@ -236,6 +237,7 @@ BANNED_CASE = check-banned BANNED_NETLIST=tests/cases/banned_cells.v
 checks-bad:
 	$(call expect_failure,scan,$(SCAN_CASE),scan_out[6] carries the pattern of scan_in[7])
 	$(call expect_failure,reset,$(RESET_CASE),tx_out_valid is unknown)
+	$(call expect_failure,history,$(HISTORY_CASE),output samples after the downlink strobe, 1 of them unknown)
 	$(call expect_failure,utilization,$(UTILIZATION_CASE),UTILIZATION FAIL: 55.4%)
 	$(call expect_failure,skew,$(SKEW_CASE),FF clk: skew 138.3 ps)
 	$(call expect_failure,slvt,$(SLVT_CASE),SLVT SHARE FAIL: 40.0%)

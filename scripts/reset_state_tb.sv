@@ -68,6 +68,7 @@ module reset_state_tb;
   int unknown_cycles [string];
   int unanswered = 0;
   int output_samples = 0;
+  int unknown_samples = 0;
 
   task automatic check_known(string name, logic [1:0] value);
     if ($isunknown(value)) begin
@@ -91,8 +92,11 @@ module reset_state_tb;
       check_known("s_axi_rvalid", s_axi_rvalid);
       check_known("s_axi_rresp", s_axi_rresp);
       check_known("irq", irq);
-      if (tx_out_valid === 1'b1)
+      if (tx_out_valid === 1'b1) begin
         output_samples++;
+        if ($isunknown(tx_out_data))
+          unknown_samples++;
+      end
     end
   end
 
@@ -183,6 +187,13 @@ module reset_state_tb;
     axi_read(16'h0000);
     axi_write(16'h0010, 32'h0000_003F);
 
+    // Set 0 written in full with every coefficient non-zero. The filter history
+    // behind the first samples is never written, so their outputs are known
+    // only if reset cleared the delay lines.
+    for (int word = 0; word < 4; word++)
+      for (int dword = 0; dword < 8; dword++)
+        axi_write(16'h8000 + 16'(32 * word + 4 * dword), 32'h0081_0204 + 32'(word * 8 + dword));
+
     // A downlink slot, which opens the array's gate, and a burst of samples
     @(negedge clk);
     slot_strobe = 1'b1;
@@ -204,15 +215,15 @@ module reset_state_tb;
 
     // Without output samples the array's gate never opened, and the case that
     // matters most went untried.
-    $display("%0d output samples after the downlink strobe", output_samples);
-    if (unknown_cycles.num() == 0 && unanswered == 0 && output_samples > 0) begin
-      $display("RESET STATE PASS: control outputs known in every cycle after reset, clock gates %0s before reset",
+    $display("%0d output samples after the downlink strobe, %0d of them unknown", output_samples, unknown_samples);
+    if (unknown_cycles.num() == 0 && unanswered == 0 && output_samples > 0 && unknown_samples == 0) begin
+      $display("RESET STATE PASS: control outputs and output samples known after reset, clock gates %0s before reset",
                gates_closed ? "closed" : "free");
       $finish;
     end
     else begin
-      $display("RESET STATE FAIL: %0d control outputs unknown, %0d accesses unanswered, %0d output samples, clock gates %0s before reset",
-               unknown_cycles.num(), unanswered, output_samples, gates_closed ? "closed" : "free");
+      $display("RESET STATE FAIL: %0d control outputs unknown, %0d accesses unanswered, %0d output samples, %0d unknown, clock gates %0s before reset",
+               unknown_cycles.num(), unanswered, output_samples, unknown_samples, gates_closed ? "closed" : "free");
       $fatal(1);
     end
   end

@@ -91,7 +91,8 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/floorplan
 # timing repair on the legal placement
 place: $(PLACED_DEF)
 
-$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/repair_place.tcl
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/detail_place_prepare.tcl \
+                                         flow/repair_place.tcl
 	$(ORFS) do-place do-3_6_place_repair_timing
 
 $(PLACED_DEF): $(RESULTS)/3_6_place_repair_timing.odb flow/place_report.tcl $(FUNC_SDC)

@@ -40,6 +40,7 @@ export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 2
 export CAPTURE_CHANNEL = 7
 export STORE_CHANNEL = 35
+export STORE_CHANNEL_DENSITY = 55
 export BAND_DENSITY = 0.55
 export REGION_DENSITY = 0.60
 export MACRO_ROWS_HALO_X = 1
@@ -69,6 +70,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = 16
 export SCAN_AXI_CHAINS = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_prepare.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 
 # Corners from the clock tree on

@@ -2,18 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Placement regions
-# The regions kept each unit in its area through global placement. The
-# legalizer keeps every cell that belongs to no region out of all of them, so
-# the tree and repair buffers would land in the macro channels, far from their
-# loads. From here on the cells stay where placement put them.
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
-
 # Scan enable
 # From here on the flow times shift and functional paths together, so that hold
 # repair covers the scan chains too. The case analysis that holds scan_en low

@@ -125,7 +125,9 @@ set band_middle [expr {($band_low + $band_high) / 2}]
 
 pin_group left [expr {$band_middle - 15}] [expr {$band_middle + 15}] {tx_in_data* tx_in_valid}
 pin_group right [expr {$band_middle - 15}] [expr {$band_middle + 15}] {tx_out_data* tx_out_valid}
-pin_group bottom $observation_east [expr {$core_centre - 1}] {obs_in_data* obs_in_valid}
+# The observation pins keep 4 um off the last macro's corner, where the wires
+# that run round the macro to its pins turn.
+pin_group bottom [expr {$observation_east + 4}] [expr {$core_centre - 1}] {obs_in_data* obs_in_valid}
 pin_group top 4 [expr {$store_west - 4}] {s_axi_* irq axi_clk axi_rst_n}
 pin_group top [expr {$store_west + $store_width + 1}] [expr {$store_east - $store_width - 1}] \
   {slot_* clk rst_n}
@@ -196,6 +198,14 @@ set density(capture) [add_region capture {u_capture u_sequencer} \
   [list [list [expr {$observation_east + $halo}] $core_y0 [expr {$transmit_west - $halo}] $band_low]]]
 set density(store) [add_region store {u_store} \
   [list [list $store_inner_west $store_y $store_inner_east $core_y1]]]
+# Store channel density
+# The channel carries the wires of both store macros' pin edges, over 500 pins
+# each, so its cells are held below the placer's target density to leave
+# tracks for them. The limit starts 1 um in from each side, clear of the row
+# end caps, which no blockage may cover.
+create_blockage -region [list [expr {$store_inner_west + 1}] $store_y [expr {$store_inner_east - 1}] $core_y1] \
+  -max_density $::env(STORE_CHANNEL_DENSITY)
+
 set density(axi) [add_region axi {u_axi} \
   [list [list $core_x0 $axi_low [expr {$store_west - $halo}] $core_y1]]]
 set density(registers) [add_region registers {u_regs} \

@@ -57,3 +57,39 @@ The plan was reviewed before any design work by readers who had only the require
      - medium
      - Store macros mirrored around a channel of at least 20 um that holds ``u_store``, capture pairs around channels of at least 6 um, region area budgets with the band at or below 55%, macro clock pins early by up to 50 ps.
      - layout check of the placement (centre band at 0.55) and the layout pictures. Hold buffers with 2 taps: 795 after the clock tree, 149 of them on macro inputs, and 1,215 after global routing, 263 on macro inputs (run route_03).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave four more cases. Each was worked through the plan alone, and the directed test named below was then run on the design as it stood. Three were already handled by the design, and one was a real fault of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R10
+     - The plan gave the capture no loop delay. Each output sample returns on ``obs_in`` only after the upconverter, the amplifier and the receiver, say 100 samples later, so a capture that starts both streams together stores z(m) beside the response to z(m - 100). Two or three taps cannot span that, and the fit pulls the coefficients toward zero. A bench that loops ``tx_out`` back with almost no delay passes.
+     - high
+     - ``CAPTURE_CONFIG.OBS_DELAY`` starts the observation capture that many cycles after the TX capture, from 0 to 1,023. The interface now calls it the loop delay and gives its range and an example. The design already had it, so the RTL did not change.
+     - bench run ``test=capture``: a 2,048-sample capture through a 200-cycle loop with ``OBS_DELAY`` = 200, every probed observation sample checked against the amplifier's response to its TX sample straight from both windows, a fit on it bit-exact, and a capture at ``OBS_DELAY`` = 1,023. Passes. With ``OBS_DELAY`` = 0 on the same loop the alignment check failed in all 16 probes.
+   * - R11
+     - A second uplink strobe during a run, naming another set, could be read as loading that set into the accumulators being fitted, with the result written back into the first set. The plan also left open which coefficients the first pass starts from.
+     - medium
+     - The run latches ``ADAPT_CONFIG`` and loads its set before the first pass, and an uplink strobe neither loads nor swaps a set. The interface now says so. The design already behaved this way.
+     - bench run ``test=abandon``: 17 runs of two passes, each with five uplink strobes naming five other sets, swept over the set load, the replay and the end of each pass. Every write-back bit-exact, the named sets unchanged. Passes.
+   * - R12
+     - After a short AXI reset the core still finished a store access that the reset had withdrawn, since its read-modify-write cannot be cut. Its acknowledge then answered the next access. A read returned the old access's data, and a write was answered OKAY and never done.
+     - high
+     - The AXI slave raises a new request only when the core's handshake is idle again. The interface bounds the extra wait at 16 cycles.
+     - bench run ``test=writeback``: a one-period ``axi_rst_n`` pulse swept over every cycle of a store access that waits behind a write-back and a set load, with the next access in the first cycle after the reset, reads and writes both ways. Failed before the fix (commit a0e79b9, 5 errors) and passes after it (commit 583b23c).
+   * - R13
+     - The plan cleared only valid bits, so the first TX samples after adaptation could be filtered with the last replayed observation samples, and a pass could start from the end of the previous one. The history after power-up was undefined.
+     - medium
+     - The delay lines are cleared at reset, at the start of each pass and when the array returns to transmit. The interface now states the history as zero after a reset and after every run. The design already did this.
+     - bench run ``test=adapt_delay``: the first samples after a finished run, an abandoned run and a core reset in mid-traffic, with large coefficients on every later tap, bit-exact. Passes. Four-state reset simulation of the netlist: every output sample known after reset with set 0 written in full (own script).
+

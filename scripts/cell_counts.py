@@ -7,7 +7,21 @@ import sys
 
 CELL = re.compile(r"^\s*([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL|SRAM)\s")
 FRACTIONAL_DRIVE = re.compile(r"x\d*p\d+")
+SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL", "ICG", "ASYNC")
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+
+
+def banned_kind(name, flavour):
+    """Why the late kit update bans a kit cell (name without its _ASAP7_75t_ suffix), or None."""
+    if name.startswith(PHYSICAL_ONLY):
+        return None
+    sequential = name.startswith(SEQUENTIAL)
+    if sequential and flavour == "SL":
+        return "SLVT flip-flop"
+    if not sequential and FRACTIONAL_DRIVE.search(name):
+        return "fractional-drive logic"
+    return None
 
 
 def count(path):
@@ -20,15 +34,13 @@ def count(path):
             if not match:
                 continue
             name, flavour = match.groups()
-            if name.startswith(("TAPCELL", "FILLER", "DECAP")):
+            if name.startswith(PHYSICAL_ONLY):
                 continue
             total += 1
             flavours[FLAVOURS[flavour]] += 1
-            sequential = name.startswith(("DFF", "SDF", "DHL", "DLL", "ICG", "ASYNC"))
-            if sequential and flavour == "SL":
-                banned["SLVT flip-flop"] += 1
-            elif not sequential and FRACTIONAL_DRIVE.search(name):
-                banned["fractional-drive logic"] += 1
+            kind = banned_kind(name, flavour)
+            if kind:
+                banned[kind] += 1
     return total, flavours, banned
 
 

@@ -175,9 +175,15 @@ early: $(PLACED_DEF)
 signoff-timing: $(ROUTED_DEF)
 	signoff run signoff/dpd.toml --only slack,electrical --out $(BUILD_DIR)/signoff_route -j $(THREADS)
 
+# The signed-off block, then its ECO for the late kit, each with the project's
+# own checks, and the hand-off views of both
 signoff: $(ROUTED_DEF)
 	signoff run signoff/dpd.toml --out $(BUILD_DIR)/signoff_full -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+	$(MAKE) eco
+	signoff run signoff/dpd_eco.toml --out $(BUILD_DIR)/signoff_eco -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) checks-eco
+	$(MAKE) views views-eco
 
 # Cell counts at both accepted sizes of the tap array
 counts:
@@ -191,3 +197,7 @@ clean:
 
 # The project's own checks, which read the variables above
 include scripts/checks.mk
+
+# Late kit update and ECO, hand-off views
+include eco/eco.mk
+include flow/views.mk

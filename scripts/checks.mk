@@ -24,6 +24,10 @@ FINAL_NETLIST ?= $(firstword $(wildcard $(ROUTE_DIR)/dpd.v) $(PLACED_NETLIST))
 FINAL_DEF ?= $(firstword $(wildcard $(ROUTE_DIR)/dpd.def) $(PLACED_DEF))
 FINAL_SPEF ?= $(wildcard $(ROUTE_DIR)/dpd.spef)
 
+# Wire values of the kit, or of its late update for the ECO's layout
+export CHECK_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+export CHECK_WIRE_RC ?= $(PLATFORM_DIR)/setRC.tcl
+
 # Simulation models
 KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
              $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -243,3 +247,4 @@ checks-bad:
 	$(call expect_failure,slvt,$(SLVT_CASE),SLVT SHARE FAIL: 40.0%)
 	$(call expect_failure,power,$(POWER_CASE),IDLE POWER FAIL: idle 100.0%)
 	$(call expect_failure,banned,$(BANNED_CASE),BANNED CELLS FAIL: 30.00%)
+	$(call expect_failure,eco-bounds,$(ECO_BOUNDS_CASE),ECO BOUNDS FAIL: 3 faults)

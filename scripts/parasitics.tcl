@@ -16,12 +16,12 @@ proc load_parasitics {spef extracted_spef} {
   if {$wired > 0} {
     # Timing sees the extraction only once it has been written and read back.
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
     write_spef $extracted_spef
     read_spef $extracted_spef
     return "extracted from the wires of $wired nets"
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(CHECK_WIRE_RC)
   estimate_parasitics -placement
   return "estimated from the placement"
 }

@@ -30,6 +30,10 @@ define synthesize
 	$(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 endef
 
+# Options of the layout tool's own for the ECO's timing repair: no cell is
+# moved and no cone of logic rebuilt, so that only sizes and buffers change.
+ECO_REPAIR_ARGS = -skip_cell_moves -skip_remap
+
 # Equivalence of the placed netlist with the RTL
 # The scan outputs come off both sides and the scan enable is held low, so that
 # the functional logic is compared.

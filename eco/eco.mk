@@ -47,7 +47,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ROUTED_DEF) $(LATEKIT_DIR)/summary.txt eco/eco.tc
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" > /dev/null
 	grep -E '^(Banned|Signed-off|ECO cells|Nets routed|After the ECO)' $(FLOW_WORK)/logs/asap7/dpd/eco/6_0_eco.log
 	test -s $@
 

@@ -72,9 +72,9 @@ worst_slacks "Signed-off layout with the late kit"
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_remap -skip_pin_swap \
-  -skip_gate_cloning -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -repair_tns 100 \
+  -verbose {*}$::env(ECO_REPAIR_ARGS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose {*}$::env(ECO_REPAIR_ARGS)
 
 # Changed cells
 set changed [dict create]

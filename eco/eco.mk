@@ -26,14 +26,15 @@ $(LATEKIT_DIR)/summary.txt: eco/latekit.py scripts/cell_counts.py $(LATEKIT_LIB_
 # The flow runs as its variant eco, with the late kit's libraries, extraction
 # rules and wire values in place of the installed ones. The SLVT sequential
 # libraries are left out, because the update empties them.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/dpd/eco
-ECO_DIR = $(BUILD_DIR)/eco
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/dpd/$(ECO_VARIANT)
+ECO_DIR ?= $(BUILD_DIR)/eco
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= -0.1
 latekit_libs = $(filter-out %_SEQ_SLVT_$(1)_nldm_220123.lib,$(subst $(PLATFORM_DIR)/lib/NLDM,$(abspath $(LATEKIT_DIR))/lib/NLDM, \
                  $(filter $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_%,$(subst _SS_,_$(1)_,$(SLOW_LIB_FILES))))) \
                $(filter $(PLATFORM_DIR)/lib/NLDM/fakeram%,$(SLOW_LIB_FILES))
-ORFS_ECO = $(ORFS_CORNERS) FLOW_VARIANT=eco \
+ORFS_ECO = $(ORFS_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) \
            LIB_FILES="$(call latekit_libs,SS)" SLOW_LIB_FILES="$(call latekit_libs,SS)" \
            FAST_LIB_FILES="$(call latekit_libs,FF)" RCX_RULES=$(CURDIR)/$(LATEKIT_DIR)/rcx_patterns.rules \
            LAYER_PARASITICS_FILE=$(CURDIR)/$(LATEKIT_DIR)/setRC.tcl
@@ -48,7 +49,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ROUTED_DEF) $(LATEKIT_DIR)/summary.txt eco/eco.tc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" > /dev/null
-	grep -E '^(Banned|Signed-off|ECO cells|Nets routed|After the ECO)' $(FLOW_WORK)/logs/asap7/dpd/eco/6_0_eco.log
+	grep -E '^(Banned|Signed-off|ECO cells|Nets routed|After the ECO)' $(FLOW_WORK)/logs/asap7/dpd/$(ECO_VARIANT)/6_0_eco.log
 	test -s $@
 
 $(ECO_DIR)/dpd.def: $(ECO_RESULTS)/6_1_fill.odb flow/final_prepare.tcl flow/final_timing.tcl

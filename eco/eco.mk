@@ -29,7 +29,11 @@ $(LATEKIT_DIR)/summary.txt: eco/latekit.py scripts/cell_counts.py $(LATEKIT_LIB_
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dpd/$(ECO_VARIANT)
 ECO_DIR ?= $(BUILD_DIR)/eco
-ECO_SETUP_MARGIN ?= 5
+# The late kit's wire capacitance takes a few ps of setup slack. The ECO gives
+# them back, so that the block keeps at least the 20 ps at SS that it was
+# signed off with and the chip loses no margin to the update. The flow's
+# extraction reads about 8 ps below sign-off's, so it aims at 15 ps.
+ECO_SETUP_MARGIN ?= 15
 ECO_HOLD_MARGIN ?= -0.1
 latekit_libs = $(filter-out %_SEQ_SLVT_$(1)_nldm_220123.lib,$(subst $(PLATFORM_DIR)/lib/NLDM,$(abspath $(LATEKIT_DIR))/lib/NLDM, \
                  $(filter $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_%,$(subst _SS_,_$(1)_,$(SLOW_LIB_FILES))))) \
@@ -43,7 +47,7 @@ ORFS_ECO = $(ORFS_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) \
 
 eco: $(ECO_DIR)/dpd.def
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ROUTED_DEF) $(LATEKIT_DIR)/summary.txt eco/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ROUTED_DEF) $(LATEKIT_DIR)/summary.txt eco/eco.tcl eco/eco.mk
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc

@@ -50,6 +50,11 @@ lib = ["build/latekit/lib/NLDM/*_RVT_FF_*", "build/latekit/lib/NLDM/*_LVT_FF_*",
        "build/latekit/lib/NLDM/*_OA_SLVT_FF_*", "build/latekit/lib/NLDM/*_SIMPLE_SLVT_FF_*"]
 rcx = "build/latekit/rcx_patterns.rules"
 
+# The ECO's own target: the setup margin at SS that the signed-off block had
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
 # What the ECO may not touch
 [frozen]
 start = "build/route/dpd.def"

@@ -241,7 +241,7 @@ BANNED_CASE = check-banned BANNED_NETLIST=tests/cases/banned_cells.v
 checks-bad:
 	$(call expect_failure,scan,$(SCAN_CASE),scan_out[6] carries the pattern of scan_in[7])
 	$(call expect_failure,reset,$(RESET_CASE),tx_out_valid is unknown)
-	$(call expect_failure,history,$(HISTORY_CASE),output samples after the downlink strobe, 1 of them unknown)
+	$(call expect_failure,history,$(HISTORY_CASE),1 of them unknown)
 	$(call expect_failure,utilization,$(UTILIZATION_CASE),UTILIZATION FAIL: 55.4%)
 	$(call expect_failure,skew,$(SKEW_CASE),FF clk: skew 138.3 ps)
 	$(call expect_failure,slvt,$(SLVT_CASE),SLVT SHARE FAIL: 40.0%)

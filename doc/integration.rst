@@ -8,7 +8,7 @@ Placement and pins
 
 The block is a rectangle 1.5 times as wide as it is tall. The TX input pins are on the west edge, at the middle, so crest-factor reduction should abut there. The TX output pins are on the east edge toward the upconverter, and the observation input pins on the south edge, west of the centre. Clocks, resets, AXI, ``irq``, slot and scan pins are on the north edge. Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, and the supply pins are on M9.
 
-Signal routing inside the block stops at M7, and M8 and M9 carry its supply mesh. Chip-level signal routing may cross the block on M8 and M9 only where the mesh leaves tracks free, so route over it on the chip's own layers above M9 where it has them.
+Signal routing inside the block stops at M7, and M8 and M9 carry its supply mesh. The abstract view blocks every layer over the whole block, M8 and M9 included, so chip-level signals go round it, or over it on layers above M9 where the chip has them.
 
 Clocks and resets
 -----------------
@@ -26,3 +26,30 @@ Test
 ----
 
 Scan has sixteen chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at up to 200 MHz with ``scan_en`` at 1 and the tester clock on both clock pins. AXI-domain flops are on chains of their own. Capture uses the functional clocks. The reset synchronizers are not on any chain.
+
+Hand-off views
+--------------
+
+Two databases are handed over: the signed-off block, and the same block after the ECO for the late kit update (:doc:`late_kit`). ``make views`` writes the views of the first into ``build/views/dpd`` and ``make views-eco`` those of the second into ``build/views/dpd_eco``, both from the routed databases of the flow. The ECO's views are timed and extracted with the late kit's libraries and rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - file
+     - contents
+   * - ``dpd.gds``
+     - the merged layout, as streamed by the flow
+   * - ``dpd.lef``
+     - abstract with the 258 signal pins on M4 and M5 as placed and VDD and VSS on M9. Every layer is obstructed over the block
+   * - ``dpd.v``
+     - the routed netlist without fill and tap cells and without supply connections, for timing and simulation at the chip
+   * - ``dpd.sdc``
+     - the functional constraints as the layout was closed. Its port delays refer to the clock's mean arrival at the block's own registers, so it serves flat timing with ``dpd.v`` only
+   * - ``dpd_SS.lib``, ``dpd_TT.lib``, ``dpd_FF.lib``
+     - timing models, each written with only its own corner's libraries loaded, from the functional constraints without boundary drive and load
+   * - ``dpd_SS.spef``, ``dpd_TT.spef``, ``dpd_FF.spef``
+     - the extracted parasitics. The kit has one set of extraction rules, so the three differ only in numbering
+
+The timing models are of functional mode, with ``scan_en`` held at 0, and there is none for scan shift. They carry the block's own on-chip variation (5% on cells and wires, 10% on the SRAM macros) in their setup, hold and output arcs, so a chip that derates the block again counts it twice. Every arc through an SRAM rests on the macros' typical-only views and is an estimate.
+

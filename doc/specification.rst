@@ -313,4 +313,4 @@ Sixteen scan chains are stitched by location after the first global placement, a
 Late kit update
 ---------------
 
-After sign-off a kit update bans every fractional-drive logic cell and every SLVT flip-flop, and raises wire capacitance by 8% on M1 to M3 and by 5% on M4 to M7. A script applies both to a copy of the installed kit at build time, and an ECO applies them to the signed-off database with the outline, pins, macros and grid unchanged and at most 10% of instances changed. Synthesis and repair keep the banned cells to a small, counted share, and the base design keeps setup margin on wire-dominated paths for the added capacitance.
+After sign-off a kit update bans every fractional-drive logic cell and every SLVT flip-flop, and raises wire capacitance by 8% on M1 to M3 and by 5% on M4 to M7. A script applies both to a copy of the installed kit at build time, and an ECO applies them to the signed-off database with the outline, pins, macros and grid unchanged and at most 10% of instances changed. Synthesis and repair keep the banned cells to a small, counted share, and the base design keeps setup margin on wire-dominated paths for the added capacitance. :doc:`late_kit` describes the script, the ECO and what it cost.

@@ -205,3 +205,41 @@ windows do not share, and the cause was not looked into further. The utilization
 placed line still read the older DEF in ``build/place``, which was refreshed
 from the same flow run only after this check. The verdict rests on the
 floorplan DEF, which was current.
+
+Third run, on route_04
+----------------------
+
+``make signoff`` ran the checks after the whole sign-off of route_04. The
+reset check now also writes set 0 in full over AXI before the downlink slot
+and needs every output sample after reset to be known, so the filter history
+must come out of reset cleared. It has a second bad case for that
+(``uncleared_history.v``), and ``make checks-bad`` saw all nine bad cases
+fail with their messages, the ECO's bounds included.
+
+==========================  ==============================================  ==========  ======
+Check                       Figure                                          Limit       Result
+==========================  ==============================================  ==========  ======
+scan shift at 200 MHz       16 chains, 7,168 scan flops, every pattern out  all chains  pass
+four-state reset            no control output unknown, 32 output samples    none        pass
+                            known, gates free and closed before reset
+starting utilization        52.1% with plain flops (54.0% with scan flops)  52%         pass
+clock skew, ``clk``         58.1, 48.3 and 43.5 ps at SS, TT and FF         80 ps       pass
+clock skew, ``axi_clk``     2.6, 2.1 and 2.0 ps                             80 ps       pass
+SLVT share                  6.0% of instances (2,829 of 46,820)             32%         pass
+idle power at SS            1.54 mW against 20.12 mW at full load, 7.7%     15%         pass
+banned cells                0 of 46,820 instances                           10%         pass
+==========================  ==============================================  ==========  ======
+
+.. code-block:: text
+
+   SS clk: insertion delay 173.5 to 231.6 ps, mean 195.8 ps
+   SS clk: skew 35.9 ps among the registers alone
+   SS clk: skew 58.1 ps, limit 80 ps
+   full_load cells   20.1208 mW, of which leakage   0.3255 mW, macros   1.3105 mW, pins annotated 100.0%
+   idle      cells    1.5429 mW, of which leakage   0.4841 mW, macros   1.2890 mW, pins annotated 100.0%
+   IDLE POWER PASS: idle 7.7% of full load, limit 15%
+   CHECKS PASS
+
+The SLVT share fell from 7.9% to 6.0% with the shorter wires of this
+placement, and idle leakage is still above full-load leakage (0.48 against
+0.33 mW), as in every run so far, which is not explained.

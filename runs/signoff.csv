@@ -6,16 +6,16 @@ dpd,bench_idle_end_ns,21971.7
 dpd,bench_idle_start_ns,20163.7
 dpd,bench_tx_cycles_per_sample,2
 dpd,bench_tx_latency_cycles,20
-dpd,cell_area_um2,6765.91
-dpd,core_area_um2,27813.4
-dpd,die_area_um2,29257.5
+dpd,cell_area_um2,6726.77
+dpd,core_area_um2,27820.7
+dpd,die_area_um2,29261.4
 dpd,excepted_endpoints,8
 dpd,exceptions,6
-dpd,hold_slack_ns,0.010254
+dpd,hold_slack_ns,0.009814
 dpd,max_delays_ns,0.904
 dpd,period_ns,0.904224
-dpd,power_mw,67.4647
-dpd,setup_slack_ns,0.029887
-dpd,synth_cells,41817
+dpd,power_mw,67.4263
+dpd,setup_slack_ns,0.022028
+dpd,synth_cells,41826
 dpd,timed_endpoints,31114
-dpd,wire_length_um,488356
+dpd,wire_length_um,446232

@@ -1,0 +1,64 @@
+Late kit update
+===============
+
+After sign-off the kit gets a late release. It bans every fractional-drive logic cell and every SLVT flip-flop, and it raises wire capacitance by 8% on M1 to M3 and by 5% on M4 to M7. The block takes it by an ECO on its signed-off database, with the outline, pins, macros and grid unchanged, no banned cell left, at most 10% of instances changed, and every target of the specification still met.
+
+The kit copy
+------------
+
+``make latekit`` writes the update into a copy of the installed kit under ``build/latekit``, and the installed kit is never touched. The copy has:
+
+- the Liberty files of all three threshold flavours at SS, TT and FF, and the three cell LEFs, without the banned cells. A cell counts as banned by the rule that the project's cell counts use: a logic cell whose drive is written with a ``p`` (``NAND2xp5``, ``INVxp33``, ``NOR2x1p5``), and every sequential cell of the SLVT flavour. Filler, tap and decap cells stay. Each RVT or LVT corner loses 66 cells and each SLVT corner 99.
+- the extraction rules with the coupling and fringe capacitance of M1 to M3 multiplied by 1.08 and of M4 to M7 by 1.05, and resistance unchanged.
+- the flow's wire values (``setRC.tcl``) scaled the same way for estimates before routing.
+
+The generator checks its own output before it ends, and fails if a banned cell is left, another cell is missing, or a layer's ratio is not its factor.
+
+The ECO
+-------
+
+``make eco`` runs ``eco/eco.tcl`` on a copy of the signed-off database, as a variant of the flow that reads the kit copy in place of the installed kit. In order, it:
+
+1. swaps each banned cell for its twin, the same function at the smallest whole drive or the LVT flip-flop, and stops if a cell has none;
+2. extracts the routed block with the late rules and times it at SS and FF;
+3. repairs setup to 5 ps and hold only where it fails, by sizing and buffering alone, with no cell moved and no logic rebuilt;
+4. legalizes only new and resized cells, every other cell locked;
+5. routes the nets of changed cells again, lays the fill anew, and writes the final database, netlist, DEF and GDS into ``build/eco``.
+
+``make check-eco`` compares the result with the signed-off DEF. It fails if the die, a pin, a macro or the supply wiring differs, if a banned cell is left, or if more than 10% of the instances were added, removed, resized or moved, fill cells aside. ``signoff/dpd_eco.toml`` signs the result off with the same limits, the kit copy as its libraries, LEFs and extraction rules, and a ``[frozen]`` table that holds the ports, pins, outline, logic, clock tree and the M8 and M9 grid. ``make checks-eco`` runs the project's own checks again on the ECO's layout, timed with the late kit.
+
+What the ECO cost
+-----------------
+
+The signed-off layout (run route_04) already had no banned cell, because synthesis and repair never used one, and its timing absorbs the added capacitance. Sign-off of that layout with the late kit, before any change, gave +19.4 ps of setup at SS against +22.0 ps with the installed kit, and +9.9 ps of hold at FF against +9.8 ps. So the ECO had nothing to repair, and it changed no instance (run eco_01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - signed off (route_04)
+     - after the ECO (eco_01)
+     - change
+   * - instances changed
+     - 
+     - 0 of 51,030
+     - 0%
+   * - cell area
+     - 6,726.8 um²
+     - 6,726.8 um²
+     - 0
+   * - SLVT share of instances
+     - 6.0%
+     - 6.0%
+     - 0
+   * - setup slack at SS
+     - +22.0 ps
+     - ECO_SETUP
+     - 
+   * - hold slack at FF
+     - +9.8 ps
+     - ECO_HOLD
+     - 
+
+A trial run (eco_probe) asked the same script for 25 ps of setup margin, to see the ECO path work on this block. It sized 120 cells and added 29 buffers, 0.29% of the instances, moved none, routed 521 nets again without a router violation, and passed its bounds. Its result is not handed over.

@@ -51,12 +51,12 @@ The plan was reviewed before any design work by readers who had only the require
      - Idle power over budget. ``u_store`` with about 1,150 flops stayed clocked, and SLVT leakage at SS 100 C at the allowed 32% made idle about 17 to 19% of full load.
      - medium
      - ``u_store`` is gated, no SLVT flip-flops, SLVT logic aimed at 15% of instances, idle measured at SS 100 C.
-     - power check on the routed block over the idle and full-load windows of the workload run at SS: idle 8.1% of full load. SLVT 7.9% of instances, no SLVT flip-flop (runs/checks.rst).
+     - power check on the routed block over the idle and full-load windows of the workload run at SS: idle 7.7% of full load. SLVT 6.0% of instances, no SLVT flip-flop (run route_04, runs/checks.rst).
    * - R9
      - The centre band was too dense and the store pins faced away from ``u_store``. The band between the macro rows held 80% of the logic at about 57% before scan and repair, and each store macro needed about 1,300 hold buffers.
      - medium
      - Store macros mirrored around a channel of at least 20 um that holds ``u_store``, capture pairs around channels of at least 6 um, region area budgets with the band at or below 55%, macro clock pins early by up to 50 ps.
-     - layout check of the placement (centre band at 0.55) and the layout pictures. Hold buffers with 2 taps: 795 after the clock tree, 149 of them on macro inputs, and 1,215 after global routing, 263 on macro inputs (run route_03).
+     - layout check of the placement (centre band at 0.55) and the layout pictures. Hold buffers with 2 taps: 582 after the clock tree, 109 of them on macro inputs, and 1,095 after global routing, 246 on macro inputs (run route_04).
 
 Second review
 -------------

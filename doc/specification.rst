@@ -275,7 +275,7 @@ Every port has its own register next to its pin, on an ungated leaf of its clock
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as wide as it is tall, sized at the floorplan so that the standard cells and the ten macros fill 52% of the core. The macros take 8,730 um² (eight 256 x 64 macros of 16.72 x 42.0 um, 702 um² each, and two 64 x 256 macros of 33.25 x 46.8 um, 1,556 um² each). With A the synthesized cell area, the core area is (A + 8,730 um²) / 0.52, its height is the square root of that over 1.5, and its width 1.5 times the height. For an example, A = 7,000 um² gives 30,250 um², a core of 213 x 142 um. With two taps per branch the block was built with a core of 204.4 x 136.1 um (run route_03).
+The outline is a rectangle 1.5 times as wide as it is tall, sized at the floorplan so that the standard cells and the ten macros fill 52% of the core. The macros take 8,730 um² (eight 256 x 64 macros of 16.72 x 42.0 um, 702 um² each, and two 64 x 256 macros of 33.25 x 46.8 um, 1,556 um² each). With A the synthesized cell area, the core area is (A + 8,730 um²) / 0.52, its height is the square root of that over 1.5, and its width 1.5 times the height. For an example, A = 7,000 um² gives 30,250 um², a core of 213 x 142 um. With two taps per branch the block was built with a core of 204.4 x 136.1 um (runs route_03 and route_04).
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +294,7 @@ The outline is a rectangle 1.5 times as wide as it is tall, sized at the floorpl
    * - north edge
      - the AXI, ``irq``, slot, clock, reset and scan pins. The store macros at the north centre, mirrored so that their pin edges face a channel above the array that holds ``u_store``. ``u_axi`` and ``u_regs`` in the north-west and north-east corners
 
-The fakeram pins all lie on the west edge of the macro on M4. Each macro keeps an orientation (R0 or MY) in which its M4 supply pins cross the M5 straps, so pin edges face sideways. A capture pair is two macros, one mirrored, 2 x 16.72 um plus a channel of at least 6 um, and the four pairs take about 158 um of the width. The store pair is 2 x 33.25 um plus a channel of at least 20 um, which holds ``u_store`` and the hold buffers on the macro inputs (about five buffers an input at the fast corner). The centre band between the capture row (42 um) and the store macros (46.8 um) takes the array and must stay at or below 55% utilization at the floorplan, so ``u_basis`` and ``u_combiner`` can spread into the corners.
+The fakeram pins all lie on the west edge of the macro on M4. Each macro keeps an orientation (R0 or MY) in which its M4 supply pins cross the M5 straps, so pin edges face sideways. A capture pair is two macros, one mirrored, 2 x 16.72 um plus a channel of at least 6 um, and the four pairs take about 158 um of the width. The store pair is 2 x 33.25 um plus a channel of at least 20 um, which holds ``u_store`` and the hold buffers on the macro inputs (about five buffers an input at the fast corner). The centre band between the capture row (42 um) and the store macros (46.8 um) takes the array and must stay at or below 55% utilization at the floorplan, so ``u_basis`` and ``u_combiner`` can spread into the corners. The store channel carries the wires of both store macros' pin edges, over 1,000 pins, so its cells are held to 55% density. The regions and that limit act in global placement only. Cells that belong to no unit's region (port buffers, the reset trees, the inverters between units) are then moved to the mean of their nets' centres, so that the legalizer puts them beside their pins and loads and not in the macro channels.
 
 Clock and power structure
 -------------------------

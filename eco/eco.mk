@@ -82,7 +82,7 @@ ECO_BOUNDS_CASE = check-eco ECO_START_DEF=tests/cases/eco_start.def ECO_DEF=test
 
 # The project's own checks again on the ECO's layout, timed with the late kit
 checks-eco: check-eco
-	$(MAKE) --no-print-directory checks ROUTE_DIR=$(ECO_DIR) CHECK_DIR=$(BUILD_DIR)/checks_eco \
+	$(MAKE) --no-print-directory checks CHECK_ROUTE_DIR=$(ECO_DIR) CHECK_DIR=$(BUILD_DIR)/checks_eco \
 	  SLOW_LIB_FILES="$(call latekit_libs,SS)" CHECK_RCX_RULES=$(CURDIR)/$(LATEKIT_DIR)/rcx_patterns.rules \
 	  CHECK_WIRE_RC=$(CURDIR)/$(LATEKIT_DIR)/setRC.tcl
 

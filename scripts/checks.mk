@@ -19,10 +19,10 @@ BANNED_LIMIT_PCT = 10
 
 # Layouts and netlists
 # The routed views are read once they exist, the placed ones until then.
-ROUTE_DIR ?= $(BUILD_DIR)/route
-FINAL_NETLIST ?= $(firstword $(wildcard $(ROUTE_DIR)/dpd.v) $(PLACED_NETLIST))
-FINAL_DEF ?= $(firstword $(wildcard $(ROUTE_DIR)/dpd.def) $(PLACED_DEF))
-FINAL_SPEF ?= $(wildcard $(ROUTE_DIR)/dpd.spef)
+CHECK_ROUTE_DIR ?= $(BUILD_DIR)/route
+FINAL_NETLIST ?= $(firstword $(wildcard $(CHECK_ROUTE_DIR)/dpd.v) $(PLACED_NETLIST))
+FINAL_DEF ?= $(firstword $(wildcard $(CHECK_ROUTE_DIR)/dpd.def) $(PLACED_DEF))
+FINAL_SPEF ?= $(wildcard $(CHECK_ROUTE_DIR)/dpd.spef)
 
 # Wire values of the kit, or of its late update for the ECO's layout
 export CHECK_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
@@ -115,8 +115,8 @@ check-utilization:
 	  --target $(UTILIZATION_TARGET_PCT) --tolerance $(UTILIZATION_TOLERANCE_PCT) --lef $(LEF_FILES)
 
 # Clock skew and insertion delay at every corner, on the clock-tree or routed layout
-CLOCK_LAYOUT ?= $(firstword $(wildcard $(ROUTE_DIR)/dpd.def $(RESULTS)/4_cts.odb))
-CLOCK_SPEF ?= $(if $(filter $(ROUTE_DIR)/%,$(CLOCK_LAYOUT)),$(FINAL_SPEF))
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(CHECK_ROUTE_DIR)/dpd.def $(RESULTS)/4_cts.odb))
+CLOCK_SPEF ?= $(if $(filter $(CHECK_ROUTE_DIR)/%,$(CLOCK_LAYOUT)),$(FINAL_SPEF))
 CLOCK_SDC ?= $(FUNC_SDC)
 SKEW_DIR = $(CHECK_DIR)/skew
 

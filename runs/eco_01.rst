@@ -1,0 +1,86 @@
+eco_01: the late kit update on route_04
+=======================================
+
+The late kit update was applied to a copy of the kit (``make latekit``) and
+taken by ECO on the signed-off database of route_04 (``make eco``).
+
+The kit copy
+------------
+
+.. code-block:: text
+
+   LATEKIT PASS: 48 cell files, 924 cells removed, capacitance of M1, M2, M3, M4, M5, M6, M7 scaled
+
+Each RVT and LVT library lost its 66 fractional-drive cells and each SLVT
+library 99, its 33 sequential cells included.
+
+Before the ECO
+--------------
+
+The signed-off layout had no banned cell. Sign-off of it with the kit copy
+(``signoff run signoff/dpd_eco.toml -D layout=route --only slack,electrical``)
+passed every item:
+
+======================  ==================  ==================
+Figure                  installed kit       late kit
+======================  ==================  ==================
+Setup slack at SS       +22.0 ps            +19.4 ps
+Hold slack at FF        +9.8 ps             +9.9 ps
+======================  ==================  ==================
+
+The first version of the ECO repaired setup to 5 ps in the flow's extraction
+and found nothing to do, so its layout equalled its start and the frozen check
+refused to compare them:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 34 s
+           error run: frozen.start is the final layout itself
+
+The ECO now gives back the setup slack that the late kit takes, with its own
+goal of at least 20 ps at SS in ``signoff/dpd_eco.toml``, the margin the block
+was signed off with. The flow's extraction reads about 8 ps below sign-off's
+on this block (11.4 against 19.4 ps with the late kit), so the repair aims at
+15 ps. The hold margin is just under zero, so that no end that meets hold gets
+padded.
+
+Result
+------
+
+.. code-block:: text
+
+   Signed-off layout with the late kit, slow: setup 11.4 ps, hold 31.1 ps
+   ECO cells: 0 added, 19 resized, 0 removed
+   Nets routed again: 59
+   After the ECO, slow: setup 15.2 ps, hold 31.1 ps
+   [INFO RSZ-0051] Resized 19 instances: 8 up, 0 up match, 0 down, 11 VT
+   [INFO DRT-0199]   Number of violations = 0.
+   instances: 51030 signed off, 0 added, 0 removed, 19 resized, 0 moved: 19 changed, 0.04% (at most 10%)
+   ECO BOUNDS PASS
+
+==============================  ==================  ==================
+Figure                          route_04            eco_01
+==============================  ==================  ==================
+Instances changed               n/a                 19 of 51,030
+Cell area                       6,726.8 um2         6,727.1 um2
+SLVT share                      2,829 of 46,820     2,836 of 46,820
+                                (6.04%)             (6.06%)
+Setup slack at SS (sign-off)    +22.0 ps            +22.6 ps
+Hold slack at FF (sign-off)     +9.8 ps             +9.9 ps
+==============================  ==================  ==================
+
+The sign-off figures of eco_01 come from
+``signoff run signoff/dpd_eco.toml --only slack,frozen,goals``, which passed
+slack (36 items) and frozen (9 items). Cell areas are summed from the cell
+LEFs over the DEFs, fill and taps aside.
+
+A trial
+-------
+
+To see the ECO's repair, legalization and routing work on more than a few
+cells, the same script ran once with a 25 ps setup margin and a 5 ps hold
+margin into a variant of its own (``make eco ECO_VARIANT=eco_probe
+ECO_DIR=build/eco_probe ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5``). It added 29
+hold buffers, resized 120 cells, moved none, routed 521 nets again with no
+router violation, changed 0.29% of the instances, and passed the frozen
+(9 items) and routing (6 items) checks of sign-off. It is not handed over.

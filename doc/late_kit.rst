@@ -30,7 +30,7 @@ The ECO
 What the ECO cost
 -----------------
 
-The signed-off layout (run route_04) already had no banned cell, because synthesis and repair never used one, and its timing absorbs the added capacitance. Sign-off of that layout with the late kit, before any change, gave +19.4 ps of setup at SS against +22.0 ps with the installed kit, and +9.9 ps of hold at FF against +9.8 ps. So the ECO had nothing to repair, and it changed no instance (run eco_01).
+The signed-off layout (run route_04) already had no banned cell, because synthesis and repair never used one, and its timing absorbs most of the added capacitance. Sign-off of that layout with the late kit, before any change, gave +19.4 ps of setup at SS against +22.0 ps with the installed kit, and +9.9 ps of hold at FF against +9.8 ps, so every target still held. The ECO gives back the setup slack that the update took, so that the chip keeps the block's signed-off margin: its own sign-off goal is at least 20 ps of setup at SS. That took 19 resized cells, 8 of them larger and 11 of a faster threshold flavour, and no new cell (run eco_01, whole sign-off with ``signoff/dpd_eco.toml``: SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
@@ -42,23 +42,27 @@ The signed-off layout (run route_04) already had no banned cell, because synthes
      - change
    * - instances changed
      - 
-     - 0 of 51,030
-     - 0%
+     - 19 of 51,030
+     - 0.04%
    * - cell area
      - 6,726.8 um²
-     - 6,726.8 um²
-     - 0
+     - 6,727.1 um²
+     - +0.3 um² (+0.005%)
    * - SLVT share of instances
-     - 6.0%
-     - 6.0%
-     - 0
+     - 6.04% (2,829 of 46,820)
+     - 6.06% (2,836 of 46,820)
+     - +7 cells
    * - setup slack at SS
      - +22.0 ps
-     - ECO_SETUP
-     - 
+     - +22.6 ps
+     - +0.6 ps
    * - hold slack at FF
      - +9.8 ps
-     - ECO_HOLD
-     - 
+     - +9.9 ps
+     - +0.1 ps
+   * - power at the workload (TT)
+     - 67.43 mW
+     - 67.59 mW
+     - +0.16 mW
 
 A trial run (eco_probe) asked the same script for 25 ps of setup margin, to see the ECO path work on this block. It sized 120 cells and added 29 buffers, 0.29% of the instances, moved none, routed 521 nets again without a router violation, and passed its bounds. Its result is not handed over.

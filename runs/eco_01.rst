@@ -69,10 +69,28 @@ Setup slack at SS (sign-off)    +22.0 ps            +22.6 ps
 Hold slack at FF (sign-off)     +9.8 ps             +9.9 ps
 ==============================  ==================  ==================
 
-The sign-off figures of eco_01 come from
-``signoff run signoff/dpd_eco.toml --only slack,frozen,goals``, which passed
-slack (36 items) and frozen (9 items). Cell areas are summed from the cell
-LEFs over the DEFs, fill and taps aside.
+The sign-off figures of eco_01 come from its whole sign-off run below. Cell
+areas are summed from the cell LEFs over the DEFs, fill and taps aside.
+
+Sign-off
+--------
+
+The whole run, ``signoff run signoff/dpd_eco.toml --record`` at commit
+a044089, passed, and wrote the ECO's figures to ``runs/signoff.csv`` under
+``dpd_eco``. The verdict lines are in ``signoff_eco_01.txt``.
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 396 s
+   PASS  slack        36 of 36 items passed, 785 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS dpd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen check counted 19 cells resized, 2 of them moved by the
+legalizer, and 50 nets routed again. The bounds check counts a resized cell
+once, moved or not. Setup slack is +22.6, +190.0 and +233.5 ps at SS, TT and
+FF, hold +31.1, +17.7 and +9.9 ps, clock skew 31.9 ps, static IR drop 0.94%,
+and power 67.6 mW at the workload.
 
 A trial
 -------
@@ -84,3 +102,29 @@ ECO_DIR=build/eco_probe ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5``). It added 29
 hold buffers, resized 120 cells, moved none, routed 521 nets again with no
 router violation, changed 0.29% of the instances, and passed the frozen
 (9 items) and routing (6 items) checks of sign-off. It is not handed over.
+
+Own checks on the ECO's layout
+------------------------------
+
+``make checks-eco`` ran the bounds and the seven checks of
+``scripts/checks.mk`` on ``build/eco``, timed and extracted with the late kit:
+
+==========================  ==============================================  ==========  ======
+Check                       Figure                                          Limit       Result
+==========================  ==============================================  ==========  ======
+ECO bounds                  19 of 51,030 instances changed (0.04%), no      10%         pass
+                            banned cell, die, pins, macros and grid kept
+scan shift at 200 MHz       16 chains, 7,168 scan flops, every pattern out  all chains  pass
+four-state reset            no control output unknown, 32 output samples    none        pass
+                            known, gates free and closed before reset
+clock skew, ``clk``         59.0, 49.2 and 44.3 ps at SS, TT and FF         80 ps       pass
+clock skew, ``axi_clk``     2.7, 2.1 and 2.1 ps                             80 ps       pass
+SLVT share                  6.1% of instances (2,836 of 46,820)             32%         pass
+idle power at SS            1.55 mW against 20.31 mW at full load, 7.6%     15%         pass
+banned cells                0 of 46,820 instances                           10%         pass
+==========================  ==============================================  ==========  ======
+
+The starting utilization (52.1%) is that of the floorplan, which the ECO does
+not touch. A first run of these checks was stopped and run again, because a
+change to the check's folder variable during the run had its power check read
+the signed-off netlist.

@@ -34,6 +34,10 @@ route_04c  half density along the store pin    global route  n/a      n/a       
            edges (dropped)
 route_04   store channel at 55% in global      GDS           +22.0    0          +9.8   0         0     15,579
            placement, sign-off pass
+eco_01     late kit ECO on route_04, setup     GDS           +22.6    0          +9.9   n/a       0     15,579
+           given back to 20 ps, sign-off pass
+eco_probe  trial of the ECO at 25 ps of setup  GDS           n/a      n/a        n/a    n/a       0     n/a
+           margin, not handed over
 =========  ==================================  ============  =======  =========  =====  ========  ====  =========
 
 Each run has a record beside this file.

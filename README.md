@@ -24,7 +24,7 @@ Figures come from run route_04 (layout from commit 2da588e, signed off at commit
 | static IR drop | 2.5% per rail | 0.94% (6.5 mV) at 67.4 mW | signoff, ir |
 | SLVT share | at most 32% of instances | 6.0% | check-slvt |
 | idle power | at most 15% of full load | 7.7% (1.54 mW against 20.12 mW, cells at SS) | check-idle-power |
-| late kit update by ECO | no banned cell, at most 10% of instances changed, every target held | ECO_RESULT | eco_01 |
+| late kit update by ECO | no banned cell, at most 10% of instances changed, every target held | SIGNOFF PASS (29 checks) with the late kit: 19 cells resized (0.04%), none banned, setup +22.6 ps at SS, hold +9.9 ps at FF, area +0.3 um², SLVT 6.06% | eco_01, signoff_eco_01.txt |
 
 SRAM figures rest on the macros' typical-only views, so timing and power through them are estimates.
 

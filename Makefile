@@ -193,7 +193,7 @@ counts:
 # The build folder itself may be a link, so only its contents go.
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(ROUTE_DIR) $(EQUIV_DIR) $(BUILD_DIR)/taps3 $(BUILD_DIR)/taps2 \
-	  $(BUILD_DIR)/checks $(BUILD_DIR)/check_cases
+	  $(BUILD_DIR)/checks $(BUILD_DIR)/check_cases $(BUILD_DIR)/checks_eco $(ECO_DIR) $(LATEKIT_DIR) $(BUILD_DIR)/views
 
 # The project's own checks, which read the variables above
 include scripts/checks.mk

@@ -275,7 +275,9 @@ Every port has its own register next to its pin, on an ungated leaf of its clock
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as wide as it is tall, sized at the floorplan so that the standard cells and the ten macros fill 52% of the core. The macros take 8,730 um² (eight 256 x 64 macros of 16.72 x 42.0 um, 702 um² each, and two 64 x 256 macros of 33.25 x 46.8 um, 1,556 um² each). With A the synthesized cell area, the core area is (A + 8,730 um²) / 0.52, its height is the square root of that over 1.5, and its width 1.5 times the height. For an example, A = 7,000 um² gives 30,250 um², a core of 213 x 142 um. With two taps per branch the block was built with a core of 204.4 x 136.1 um (runs route_03 and route_04).
+The outline is a rectangle 1.5 times as wide as it is tall, sized at the floorplan so that the standard cells and the ten macros fill 52% of the core. The macros take 8,730 um² (eight 256 x 64 macros of 16.72 x 42.0 um, 702 um² each, and two 64 x 256 macros of 33.25 x 46.8 um, 1,556 um² each). With A the synthesized cell area, the core area is (A + 8,730 um²) / 0.52, its height is the square root of that over 1.5, and its width 1.5 times the height. For an example, A = 7,000 um² gives 30,250 um², a core of 213 x 142 um.
+
+The outline was sized this way once, at RTL freeze, and is now fixed. At two taps per branch the floorplan of run route_04 found 14,499 um² of cells and macros, so 52% asks for 27,882 um², a core of 204.5 x 136.3 um. With a 2 um margin on each side that gave the die, 208.502 x 140.341 um (29,261 um²). The core then snapped inward to whole rows and sites, 504 rows of 0.27 um and 3,786 sites of 0.054 um, and is 204.444 x 136.080 um (27,821 um², 52.1%) with its lower left corner at (2.052, 2.160) um. The flow settings give these die and core boxes as numbers, so a later netlist no longer moves the outline, the pins or the macros, and the chip can plan with them. The layout check still judges the synthesized netlist against 52% of that core, within one point.
 
 .. list-table::
    :header-rows: 1

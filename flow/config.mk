@@ -35,9 +35,12 @@ export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 # hold buffers add about 70% to u_store's cells there and both macros' pin
 # edges face it. The floorplan script widens it further when u_store needs more
 # room.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 2
+# The outline is fixed. It was sized once, at RTL freeze, so that the
+# synthesized cells and the ten macros filled 52% of a core 1.5 times as wide
+# as tall with 2 um margins, and the core then snapped to the row grid. The
+# chip plans with these numbers, so a later netlist no longer moves them.
+export DIE_AREA = 0 0 208.502 140.341
+export CORE_AREA = 2.052 2.160 206.496 138.240
 export CAPTURE_CHANNEL = 7
 export STORE_CHANNEL = 35
 export STORE_CHANNEL_DENSITY = 55

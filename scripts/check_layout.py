@@ -196,8 +196,10 @@ def check_floorplan(report, floorplan, sizes, synthesized_area, settings):
                   f"utilization at the floorplan is {utilization:.3f}, not {UTILIZATION}")
     aspect = (x1 - x0) / (y1 - y0)
     report.expect(abs(aspect - ASPECT_RATIO) <= 0.03, f"core is {aspect:.2f} times as wide as tall, not {ASPECT_RATIO}")
-    report.expect(float(settings.get("CORE_UTILIZATION", 0)) == UTILIZATION * 100,
-                  f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}")
+    for name, built in (("DIE_AREA", floorplan.die), ("CORE_AREA", (x0, y0, x1, y1))):
+        fixed = [float(value) for value in settings.get(name, "").split()]
+        report.expect(len(fixed) == 4 and all(abs(a - b) < 0.001 for a, b in zip(fixed, built)),
+                      f"{name} is '{settings.get(name)}', the floorplan has {' '.join(f'{v:.3f}' for v in built)}")
 
     band = floorplan.regions.get("array")
     report.expect(band is not None, "no placement region holds u_array")

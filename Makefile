@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
 THREADS ?= 8
+PYTHON_EXE ?= python3
 
 DESIGN_JSON ?= design.json
 DESIGN_TOP = dpd
@@ -59,7 +60,7 @@ define stage_def
 	  ODB_FILE=$(CURDIR)/$(RESULTS)/$(1).odb DEF_FILE=$(CURDIR)/$(RESULTS)/$(1).def > /dev/null
 endef
 
-.PHONY: all synth floorplan place cts grt droute fill route check check-case equiv image route-image \
+.PHONY: all synth floorplan place cts grt droute fill route check check-case equiv image route-image unit-image \
         early signoff-timing signoff counts clean
 .DELETE_ON_ERROR:
 
@@ -167,6 +168,12 @@ $(ROUTE_DIR)/dpd.png: $(ROUTED_DEF) scripts/layout_image.tcl
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(ROUTE_DIR)/image.log 2>&1
 	test -s $@
 
+# Cells coloured by unit, macros and pin groups, without wiring
+unit-image: $(ROUTE_DIR)/dpd_units.png
+
+$(ROUTE_DIR)/dpd_units.png: $(ROUTED_DEF) scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(ROUTED_DEF) --lef $(LEF_FILES) --out $@
+
 early: $(PLACED_DEF)
 	signoff run signoff/dpd.toml --early $(PLACED_DEF) -j $(THREADS)
 
@@ -184,6 +191,7 @@ signoff: $(ROUTED_DEF)
 	signoff run signoff/dpd_eco.toml --out $(BUILD_DIR)/signoff_eco -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) checks-eco
 	$(MAKE) views views-eco
+	$(MAKE) unit-image
 
 # Cell counts at both accepted sizes of the tap array
 counts:

@@ -61,7 +61,7 @@ define stage_def
 endef
 
 .PHONY: all synth floorplan place cts grt droute fill route check check-case equiv image route-image unit-image \
-        early signoff-timing signoff counts clean
+        early signoff-timing signoff counts latekit-cost clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -198,9 +198,17 @@ counts:
 	$(MAKE) synth BUILD_DIR=$(BUILD_DIR)/taps3 TAPS=3
 	$(MAKE) synth BUILD_DIR=$(BUILD_DIR)/taps2 TAPS=2
 
+# Cost of the late kit update: the frozen RTL synthesized once more with the
+# cells that the update bans allowed, every other setting as for the block
+LATE_KIT_BANNED = *xp*_ASAP7* *x1p*_ASAP7* *DFF*_ASAP7_75t_SL
+
+latekit-cost:
+	$(MAKE) synth BUILD_DIR=$(BUILD_DIR)/full_kit SYNTH_DONT_USE="$(filter-out $(LATE_KIT_BANNED),$(SYNTH_DONT_USE))"
+	sed -n '/^cells\|^area/p' $(BUILD_DIR)/full_kit/synth/synth_results.txt
+
 # The build folder itself may be a link, so only its contents go.
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(ROUTE_DIR) $(EQUIV_DIR) $(BUILD_DIR)/taps3 $(BUILD_DIR)/taps2 \
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(ROUTE_DIR) $(EQUIV_DIR) $(BUILD_DIR)/taps3 $(BUILD_DIR)/taps2 $(BUILD_DIR)/full_kit \
 	  $(BUILD_DIR)/checks $(BUILD_DIR)/check_cases $(BUILD_DIR)/checks_eco $(ECO_DIR) $(LATEKIT_DIR) $(BUILD_DIR)/views
 
 # The project's own checks, which read the variables above

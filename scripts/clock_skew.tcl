@@ -32,6 +32,7 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set latencies {}
   set registers {}
+  set macro_latencies {}
   set macros 0
   foreach pin [all_registers -clock $name -clock_pins] {
     set early [get_property $pin arrival_min_rise]
@@ -46,6 +47,7 @@ foreach clock [all_clocks] {
     set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
     if {$master ne "NULL" && [$master isBlock]} {
       incr macros
+      lappend macro_latencies $latency
     } else {
       lappend registers $latency
     }
@@ -64,6 +66,13 @@ foreach clock [all_clocks] {
   puts [format "%s %s: %d sinks, %d of them macro clock pins" $corner $name [llength $latencies] $macros]
   puts [format "%s %s: insertion delay %.1f to %.1f ps, mean %.1f ps" $corner $name $earliest $latest $mean]
   puts [format "%s %s: earliest %s, latest %s" $corner $name $earliest_pin $latest_pin]
+  foreach {kind sinks} [list registers $registers "macro clock pins" $macro_latencies] {
+    if {[llength $sinks] > 0} {
+      set sinks [lsort -real $sinks]
+      puts [format "%s %s: insertion delay at the %s %.1f to %.1f ps, mean %.1f ps" $corner $name $kind \
+        [lindex $sinks 0] [lindex $sinks end] [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]]
+    }
+  }
   if {$macros > 0 && [llength $registers] > 0} {
     set registers [lsort -real $registers]
     puts [format "%s %s: skew %.1f ps among the registers alone" $corner $name \

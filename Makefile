@@ -186,10 +186,10 @@ signoff-timing: $(ROUTED_DEF)
 # own checks, and the hand-off views of both
 signoff: $(ROUTED_DEF)
 	signoff run signoff/dpd.toml --out $(BUILD_DIR)/signoff_full -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) checks
+	$(MAKE) checks paths
 	$(MAKE) eco
 	signoff run signoff/dpd_eco.toml --out $(BUILD_DIR)/signoff_eco -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) checks-eco
+	$(MAKE) checks-eco paths-eco
 	$(MAKE) views views-eco
 	$(MAKE) unit-image
 

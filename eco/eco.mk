@@ -70,7 +70,7 @@ ECO_START_DEF ?= $(ROUTED_DEF)
 ECO_DEF ?= $(ECO_DIR)/dpd.def
 ECO_CHANGE_LIMIT_PCT = 10
 
-.PHONY: check-eco checks-eco
+.PHONY: check-eco checks-eco paths-eco
 
 check-eco:
 	$(call require,$(ECO_START_DEF),ECO BOUNDS)
@@ -80,11 +80,17 @@ check-eco:
 
 ECO_BOUNDS_CASE = check-eco ECO_START_DEF=tests/cases/eco_start.def ECO_DEF=tests/cases/eco_over_bounds.def
 
-# The project's own checks again on the ECO's layout, timed with the late kit
+# The project's own checks again on the ECO's layout, timed with the late kit,
+# and its worst paths for the run record
+ECO_CHECK_ARGS = CHECK_ROUTE_DIR=$(ECO_DIR) CHECK_DIR=$(BUILD_DIR)/checks_eco \
+  SLOW_LIB_FILES="$(call latekit_libs,SS)" CHECK_RCX_RULES=$(CURDIR)/$(LATEKIT_DIR)/rcx_patterns.rules \
+  CHECK_WIRE_RC=$(CURDIR)/$(LATEKIT_DIR)/setRC.tcl
+
 checks-eco: check-eco
-	$(MAKE) --no-print-directory checks CHECK_ROUTE_DIR=$(ECO_DIR) CHECK_DIR=$(BUILD_DIR)/checks_eco \
-	  SLOW_LIB_FILES="$(call latekit_libs,SS)" CHECK_RCX_RULES=$(CURDIR)/$(LATEKIT_DIR)/rcx_patterns.rules \
-	  CHECK_WIRE_RC=$(CURDIR)/$(LATEKIT_DIR)/setRC.tcl
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_ARGS)
+
+paths-eco:
+	$(MAKE) --no-print-directory paths $(ECO_CHECK_ARGS)
 
 # Hand-off views of the ECO's database, timed and extracted with the late kit
 .PHONY: views-eco

@@ -39,7 +39,7 @@ CLOCK_PERIOD_NS = $(call json_value,design["clocks"][0]["period_ns"])
 MACRO_MASTERS = $(call json_value," ".join(design["macros"]))
 
 .PHONY: FORCE checks checks-bad check-scan check-reset check-utilization check-skew check-slvt \
-        check-idle-power check-banned
+        check-idle-power check-banned paths
 
 # Fails unless the file $(1) exists, naming the check $(2)
 define require
@@ -194,6 +194,25 @@ check-idle-power:
 	status=$$?; \
 	grep -E '^(layout|full_load|idle|IDLE POWER)' $(POWER_DIR)/power.log || tail -20 $(POWER_DIR)/power.log; \
 	test $$status -eq 0 && grep -q '^IDLE POWER PASS' $(POWER_DIR)/power.log
+
+# Worst paths for the run records, not a check: setup at SS and hold at FF in
+# both modes, each with the worst path into and out of an SRAM macro
+PATHS_DIR = $(CHECK_DIR)/paths
+PATH_LAYOUT ?= $(FINAL_DEF)
+SHIFT_SDC = constraints/dpd_shift.sdc
+
+paths:
+	$(call require,$(PATH_LAYOUT),PATHS)
+	@rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
+	@for mode in func shift; do for corner in SS FF; do \
+	  PATH_MODE=$$mode PATH_CORNER=$$corner PATH_LIB_FILES="$$(echo '$(SLOW_LIB_FILES)' | sed "s/_SS_/_$${corner}_/g")" \
+	    PATH_LEF_FILES="$(LEF_FILES)" PATH_LAYOUT=$(PATH_LAYOUT) PATH_SPEF=$(FINAL_SPEF) \
+	    PATH_SDC=$$(test $$mode = func && echo $(FUNC_SDC) || echo $(SHIFT_SDC)) \
+	    PATH_EXTRACTED_SPEF=$(PATHS_DIR)/$$corner.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call run_timer,scripts/path_report.tcl) > $(PATHS_DIR)/$${mode}_$$corner.rpt 2>&1; \
+	  grep -q '^PATHS DONE' $(PATHS_DIR)/$${mode}_$$corner.rpt || { tail -5 $(PATHS_DIR)/$${mode}_$$corner.rpt; exit 1; }; \
+	  echo "$(PATHS_DIR)/$${mode}_$$corner.rpt"; \
+	done; done
 
 # Cells that the late kit update bans
 BANNED_NETLIST ?= $(FINAL_NETLIST)

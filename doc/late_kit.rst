@@ -66,3 +66,30 @@ The signed-off layout (run route_04) already had no banned cell, because synthes
      - +0.16 mW
 
 A trial run (eco_probe) asked the same script for 25 ps of setup margin, to see the ECO path work on this block. It sized 120 cells and added 29 buffers, 0.29% of the instances, moved none, routed 521 nets again without a router violation, and passed its bounds. Its result is not handed over.
+
+What the update would have cost without the bar
+-----------------------------------------------
+
+The ECO is cheap because synthesis and repair never used a cell that the update bans. To give the whole cost, the frozen RTL was synthesized once more with the kit's full cell list, every setting as for the block except that fractional-drive logic cells and SLVT flip-flops were allowed (``make latekit-cost``, one run at commit 4e157d4). The figures are synthesis estimates before placement, scan and repair, with the ten macros left out of the area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - synthesis estimate
+     - with the bar (the block)
+     - full cell list
+   * - kit cell instances
+     - 41,826
+     - 43,946
+   * - cell area
+     - 5,768.7 um²
+     - 5,279.1 um² (−8.5%)
+   * - SLVT share of instances
+     - 9.8%
+     - 9.4%
+   * - instances that the update bans
+     - 0
+     - 30,143 (68.6%): 30,073 fractional-drive logic cells, 70 SLVT flip-flops
+
+Without the bar the block would have been about 8% smaller in cells, but the update would then have banned 69% of its instances, far past the 10% that an ECO may change, so the late kit would have meant a new synthesis and layout instead of an ECO.

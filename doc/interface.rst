@@ -169,7 +169,7 @@ Resets
      - AXI protocol state, ``EVENTS``, ``IRQ_ENABLE``, ``irq``, the read data path
      - the core with its configuration: the transmit path, a running capture or adaptation, and events raised while the AXI domain is in reset, which reach ``EVENTS`` after it
 
-Each reset pin enters a two-flop synchronizer and a register tree, so the logic behind it leaves reset on the fourth rising edge of its own clock at which the pin is sampled high. The ports behind it accept no transfer until then:
+Each reset pin enters a two-flop synchronizer and a register tree, so the logic behind it leaves reset on the fourth rising edge of its own clock at which the pin is sampled high. ``rst_n`` low at a single rising edge of ``clk`` is enough: it gives a core reset of one cycle, which clears the same state as a longer one, gated registers included. The ports behind a reset accept no transfer until it ends:
 
 - ``tx_in_valid``, ``obs_in_valid`` and ``slot_strobe`` are ignored while the core is in reset and at the first four ``clk`` edges at which ``rst_n`` is high. They are honoured from the fifth.
 - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI domain is in reset and until the fourth ``axi_clk`` edge at which ``axi_rst_n`` is high, and ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low. An access presented in the first cycle after that completes normally. ``s_axi_rdata`` is 0 while ``s_axi_rvalid`` is low.

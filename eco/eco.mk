@@ -93,10 +93,12 @@ paths-eco:
 	$(MAKE) --no-print-directory paths $(ECO_CHECK_ARGS)
 
 # Hand-off views of the ECO's database, timed and extracted with the late kit
+VIEWS_ECO_NAME ?= dpd_eco
+
 .PHONY: views-eco
 
 views-eco: $(ECO_DIR)/dpd.def
-	$(MAKE) --no-print-directory views VIEWS_NAME=dpd_eco VIEWS_ODB=$(ECO_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory views VIEWS_NAME=$(VIEWS_ECO_NAME) VIEWS_ODB=$(ECO_RESULTS)/6_final.odb \
 	  VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS_RCX_RULES=$(LATEKIT_DIR)/rcx_patterns.rules \
 	  VIEWS_LIB_FILES_SS="$(call latekit_libs,SS)" VIEWS_LIB_FILES_TT="$(call latekit_libs,TT)" \
 	  VIEWS_LIB_FILES_FF="$(call latekit_libs,FF)"

@@ -1,4 +1,4 @@
-# Constraints for the Liberty views, from the functional SDC
+# Constraints for the Liberty views of one mode, from that mode's SDC
 
 # A timing model can count the clock port's driving cell into every arc, which
 # hides hold from the chip. The boundary drive and load are the chip's to give,

@@ -8,24 +8,141 @@ Placement and pins
 
 The block is a rectangle 1.5 times as wide as it is tall. The TX input pins are on the west edge, at the middle, so crest-factor reduction should abut there. The TX output pins are on the east edge toward the upconverter, and the observation input pins on the south edge, west of the centre. Clocks, resets, AXI, ``irq``, slot and scan pins are on the north edge. Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, and the supply pins are on M9.
 
+The die is 208.502 x 140.341 um and does not change with the netlist. The pin groups, as placed in run rebuild_01, are below, with positions in um from the die's lower left corner. The LEF abstract (``dpd.lef``) is the reference for every pin's exact shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 10 36
+
+   * - pins
+     - count
+     - edge
+     - layer
+     - span along the edge
+   * - ``tx_in_data[31:0]``, ``tx_in_valid``
+     - 33
+     - west
+     - M4
+     - y 52.81 to 55.88
+   * - ``tx_out_data[31:0]``, ``tx_out_valid``
+     - 33
+     - east
+     - M4
+     - y 52.81 to 55.88
+   * - ``obs_in_data[31:0]``, ``obs_in_valid``
+     - 33
+     - south
+     - M5
+     - x 89.00 to 92.08
+   * - ``s_axi_*``, ``irq``, ``axi_clk``, ``axi_rst_n``
+     - 117
+     - north
+     - M5
+     - x 38.32 to 49.45
+   * - ``slot_strobe``, ``slot_set[4:0]``, ``slot_tx``, ``clk``, ``rst_n``
+     - 9
+     - north
+     - M5
+     - x 87.85 to 88.62
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
+     - north
+     - M5
+     - x 159.08 to 162.16
+   * - ``VDD``, ``VSS``
+     - 2
+     - top
+     - M9
+     - ten pin shapes each, over the whole block
+
 Signal routing inside the block stops at M7, and M8 and M9 carry its supply mesh. The abstract view blocks every layer over the whole block, M8 and M9 included, so chip-level signals go round it, or over it on layers above M9 where the chip has them.
 
 Clocks and resets
 -----------------
 
-``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` divided by two and its rising edges aligned with every other ``clk`` rising edge at the block's pins, because the block times paths between them as ordinary synchronous paths and has no synchronizers between them. The block's Liberty views give each clock pin's insertion delay, which the chip's tree must balance against its neighbours.
+``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` divided by two and its rising edges aligned with every other ``clk`` rising edge at the block's pins, because the block times paths between them as ordinary synchronous paths and has no synchronizers between them. The chip's tree balances the block's clock pins against its neighbours with the insertion delays below, from the clock pin to the registers and to the SRAM clock pins, on the extracted layout of run rebuild_01 (``make checks``, skew check). Each figure is taken midway between the early and the late arrival, so the block's own derate cancels out. The SRAM clock pins hang on the register tree, some earlier than the registers to save hold buffers and some later.
 
-``rst_n`` and ``axi_rst_n`` are asynchronous and active low. The block synchronizes each in its own domain with plain flip-flops, so a reset is only seen while its clock runs. Hold each reset low for at least 8 cycles of its own clock with the clock running. Either reset can be applied alone, as the interface page describes.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - clock
+     - corner
+     - registers: least, mean, largest (ps)
+     - SRAM clock pins: least, mean, largest (ps)
+   * - ``clk``
+     - SS
+     - 180.8, 195.8, 216.7
+     - 173.5, 213.0, 231.6
+   * - ``clk``
+     - TT
+     - 135.0, 148.4, 165.1
+     - 129.6, 162.3, 177.9
+   * - ``clk``
+     - FF
+     - 110.6, 123.2, 138.4
+     - 106.3, 135.5, 149.8
+   * - ``axi_clk``
+     - SS
+     - 199.9, 201.4, 202.5
+     - none
+   * - ``axi_clk``
+     - TT
+     - 142.8, 143.7, 144.8
+     - none
+   * - ``axi_clk``
+     - FF
+     - 110.5, 111.5, 112.5
+     - none
+
+The mean arrivals of the two clocks at their registers differ by 5.6 ps at SS and 4.7 ps at TT, and by 11.7 ps at FF, so the chip may drive both pins from one balanced point.
+
+``rst_n`` and ``axi_rst_n`` are asynchronous and active low. The block synchronizes each in its own domain with plain flip-flops, so a reset is only seen while its clock runs. The logic behind a reset leaves it on the fourth rising edge of its own clock at which the pin is high, and a core reset needs ``rst_n`` low at one ``clk`` edge only. The testbench applies core resets of one to twelve ``clk`` cycles and AXI resets of ten ``axi_clk`` cycles, so hold ``axi_rst_n`` low for at least 10 cycles of ``axi_clk`` and ``rst_n`` for at least one ``clk`` edge, each with its clock running. Either reset can be applied alone, as the interface page describes.
 
 Power
 -----
 
-VDD and VSS enter on M9. The specification allows a static drop of 2.5% on each rail, and since the block's own drop adds to the chip grid's, the chip must keep its share of the drop to the block's supply pins within what is left of the chip budget.
+VDD and VSS enter on M9. The specification allows a static drop of 2.5% on each rail, and since the block's own drop adds to the chip grid's, the chip must keep its share of the drop to the block's supply pins within what is left of the chip budget. The sign-off of run rebuild_01 fed each rail at its ten M9 pin shapes with an ideal supply at 0.7 V and 67.4 mW, with 3 mW for each 256 x 64 macro and 4 mW for each 64 x 256 macro, and found the drops below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - worst drop in the block
+     - average drop
+     - left for the chip grid
+   * - VDD
+     - 6.55 mV (0.94%)
+     - 1.55 mV
+     - 1.56%, 10.9 mV
+   * - VSS
+     - 5.55 mV (0.79%)
+     - 1.21 mV
+     - 1.71%, 12.0 mV
+
+So the chip grid, from its supplies to the block's M9 pins, may drop at most 1.56% of the supply on VDD and 1.71% on VSS under the block's load. The ECO of run rebuild_01 gave the same drops to within 0.01 points.
 
 Test
 ----
 
-Scan has sixteen chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at up to 200 MHz with ``scan_en`` at 1 and the tester clock on both clock pins. AXI-domain flops are on chains of their own. Capture uses the functional clocks. The reset synchronizers are not on any chain.
+Scan has sixteen chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at up to 200 MHz (5 ns) with ``scan_en`` at 1 and the tester clock on both clock pins. Capture uses the functional clocks. The reset synchronizers are not on any chain. The chains of run rebuild_01 hold 7,168 flops, as the scan shift check counted them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0 to 14
+     - ``clk``
+     - 470 or 471 (7,054 together)
+   * - 15
+     - ``axi_clk``
+     - 114
+
+A full load or unload therefore takes 471 shift cycles, 2.36 us at 200 MHz. Chain 15 is timed on ``axi_clk`` in shift mode too, so the tester must drive both clock pins with the same shift clock.
 
 Hand-off views
 --------------

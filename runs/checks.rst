@@ -242,4 +242,82 @@ banned cells                0 of 46,820 instances                           10% 
 
 The SLVT share fell from 7.9% to 6.0% with the shorter wires of this
 placement, and idle leakage is still above full-load leakage (0.48 against
-0.33 mW), as in every run so far, which is not explained.
+0.33 mW), as in every run so far. The next section explains it.
+
+Idle leakage by cell class
+--------------------------
+
+We split the leakage of both windows of the idle power check by cell class
+and threshold flavour, on route_04's layout as the flow rebuilt it in
+``build/route``. Its check printed the same lines as the third run above
+(20.1208 mW at full load with 0.3255 mW leakage, 1.5429 mW idle with 0.4841
+mW). The split uses the check's libraries at SS, the parasitics that it
+extracted and the two traces of its workload run. The timer gave the leakage
+of every instance. A replay of each trace added up the time that every cell
+spends in each ``when`` state of its Liberty leakage, which gives the leakage
+that the states really average to over the window.
+
+================  =======  ======  =========  =========  =========  =========
+Class             Flavour  Cells   Full load  Idle       Full load  Idle
+                                   (timer)    (timer)    (states)   (states)
+================  =======  ======  =========  =========  =========  =========
+flip-flops        RVT      6,257   22.7       23.1       22.3       23.1
+flip-flops        LVT      915     23.9       25.6       23.6       25.6
+clock gates       RVT      6       0.02       0.02       0.03       0.02
+clock tree        RVT      10      0.03       0.03       0.05       0.05
+clock tree        LVT      55      1.2        1.9        2.4        2.5
+clock tree        SLVT     241     66.2       108.6      102.1      112.2
+port buffers      RVT      157     0.2        0.3        0.3        0.3
+port buffers      SLVT     1       0.1        0.1        0.1        0.1
+logic             RVT      28,964  36.3       50.0       50.8       50.1
+logic             LVT      7,627   56.6       101.0      102.3      101.0
+logic             SLVT     2,587   118.2      173.5      175.1      173.6
+all cells                  46,820  325.5      484.1      479.0      488.6
+================  =======  ======  =========  =========  =========  =========
+
+Leakage is in uW. The 4,200 well taps and 391,632 fill cells have no Liberty
+view and count as zero. No flop is SLVT.
+
+The idle figure is right and the full-load figure is low. The timer weights
+each leakage state by the product of the duties of the pins in its ``when``,
+as if they were independent, and the cell's output is one of those pins. The
+states list only the combinations that the cell can be in, so when its pins
+toggle, part of the weight falls on combinations that no state lists, and
+that part of the leakage is lost. A NAND2 whose A toggles at 50% with B high
+keeps half of its leakage, because the timer gives each of ``A * B * !Y`` and
+``!A * B * Y`` a weight of 0.25. A full adder with all five pins at 50% keeps
+8 of 32 parts. At full load the logic kept 60% (LVT) to 73% (RVT) of its
+weight and the toggling clock buffers about half, which is why the timer
+gave 325.5 uW where the states give 479.0 uW. The flops lose nothing, because
+their Liberty lists every combination of their pins. In the idle window
+almost every pin holds still, each cell sits in one listed state, and the
+timer's 484.1 uW is within 1% of the states' 488.6 uW.
+
+With the states timed, idle leakage is 9.6 uW (2%) above full load, and that
+part is physical. The six unit clock gates hold ENA low for the whole idle
+window, so 206 SLVT clock buffers behind them hold their input and output
+low, where a BUFx10 SLVT leaks 434 nW against 305 nW when high. They add 10.1
+uW. Behind the same gates 6,642 flops hold CLK low (530 stay on ungated
+clocks), and the scan flop leaks more with its clock low. With D low and SI
+high, SDFHx1 leaks 3.26 nW against 2.55 nW in RVT and 23.6 nW against 18.3
+nW in LVT. This adds 2.8 uW, and the logic leaks 3.5 uW less when idle.
+
+The check reads its traces correctly, so it is unchanged. Both windows start
+and end where the workload run puts them, the clock runs at its period in
+both, every pin is annotated from its trace, and the timer's leakage of every
+instance agrees within 0.2 pW with the same product of duties worked out
+from the traces. Its full-load cell figure is 0.15 mW low, so the idle share
+comes out a little high (7.6% with the states timed, against 7.7%), which
+errs on the safe side. On the placed layout of the same flow run the timer
+gave 280.2 uW at full load and 419.1 uW idle, and the states 420.4 and 419.2
+uW.
+
+The replay that times the states is not part of the check, which still
+prints the timer's leakage, about 32% low at full load. The timer also gives
+the pins of the ungated clock network the activity of the clock in the
+constraints, whatever the trace holds there, and only warns when the trace's
+clock period differs, so a trace whose clock had stopped passed unseen. The
+check now fails on that warning (STA-1452 or STA-1453 in its log), and its
+new bad case ``stopped_clock_idle.vcd`` fails with "IDLE POWER FAIL: a clock
+in the traces does not run at the period of the constraints". The block's
+own traces give no such warning.

@@ -193,6 +193,9 @@ check-idle-power:
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call run_timer,scripts/idle_power.tcl) > $(POWER_DIR)/power.log 2>&1; \
 	status=$$?; \
 	grep -E '^(layout|full_load|idle|IDLE POWER)' $(POWER_DIR)/power.log || tail -20 $(POWER_DIR)/power.log; \
+	if grep -E 'STA-145[23]' $(POWER_DIR)/power.log; then \
+	  echo "IDLE POWER FAIL: a clock in the traces does not run at the period of the constraints"; exit 1; \
+	fi; \
 	test $$status -eq 0 && grep -q '^IDLE POWER PASS' $(POWER_DIR)/power.log
 
 # Worst paths for the run records, not a check: setup at SS and hold at FF in
@@ -255,6 +258,7 @@ SLVT_CASE = check-slvt SLVT_NETLIST=tests/cases/slvt_heavy.v
 POWER_CASE = check-idle-power POWER_LAYOUT= POWER_SPEF= POWER_NETLIST=tests/cases/busy_idle.v \
              POWER_SDC=tests/cases/busy_idle.sdc POWER_FULL_LOAD_VCD=tests/cases/busy_idle_full_load.vcd \
              POWER_IDLE_VCD=tests/cases/busy_idle_idle.vcd
+STOPPED_CLOCK_CASE = $(POWER_CASE:busy_idle_idle.vcd=stopped_clock_idle.vcd)
 BANNED_CASE = check-banned BANNED_NETLIST=tests/cases/banned_cells.v
 
 checks-bad:
@@ -265,5 +269,6 @@ checks-bad:
 	$(call expect_failure,skew,$(SKEW_CASE),FF clk: skew 138.3 ps)
 	$(call expect_failure,slvt,$(SLVT_CASE),SLVT SHARE FAIL: 40.0%)
 	$(call expect_failure,power,$(POWER_CASE),IDLE POWER FAIL: idle 100.0%)
+	$(call expect_failure,stopped-clock,$(STOPPED_CLOCK_CASE),IDLE POWER FAIL: a clock in the traces does not run)
 	$(call expect_failure,banned,$(BANNED_CASE),BANNED CELLS FAIL: 30.00%)
 	$(call expect_failure,eco-bounds,$(ECO_BOUNDS_CASE),ECO BOUNDS FAIL: 3 faults)

@@ -128,3 +128,47 @@ The starting utilization (52.1%) is that of the floorplan, which the ECO does
 not touch. A first run of these checks was stopped and run again, because a
 change to the check's folder variable during the run had its power check read
 the signed-off netlist.
+
+Worst paths
+-----------
+
+The excerpts come from the sign-off reports of the ECO in run rebuild_01,
+which rebuilt this ECO from a clean checkout with the same figures, timed with
+the late kit's libraries and extraction rules. The paths into and out of the
+SRAM macros come from ``make paths-eco`` on the same layout.
+
+Functional setup at SS, +22.6 ps. The worst end moved from tap (4, 1) to tap
+(2, 0), because the ECO sized up the cells that the added capacitance slowed
+in the first. The path is the same partial-product stage:
+
+.. code-block:: text
+
+   Startpoint: u_array.g_row[2].g_cell[0].u_tap.operand_b_coefficient[8]$_DFFE_PP_
+   Endpoint: u_array.g_row[2].g_cell[0].u_tap.partial_b_high[14]$_DFFE_PP_
+        0.2067 ^ .../operand_b_coefficient[8]$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_L)
+        0.3129 v .../QN (SDFHx2_ASAP7_75t_L)          fanout 17
+        0.6046 ^ u_tap._2717_/CON (FAx1_ASAP7_75t_L)   first of 7 full adders
+        1.0163 ^ u_tap.partial_b_high[14]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+        1.0389   data required time
+        0.0226   slack (MET)
+
+Its limit and first change are those of the signed-off block: the depth of
+the partial-product stage, and SLVT full adders from a larger setup margin.
+Wire capacitance matters little on it, because the tap's cells sit within a
+few microns of each other.
+
+Shift setup at SS, +799.5 ps, on the same reset-pin path as the signed-off
+block (``set_max_delay`` of one core period), 1.9 ps less for the added
+capacitance. The worst register path in shift has +2,618.7 ps.
+
+Hold at FF, +9.9 ps, on the same scan hop in tap (1, 1) as before the ECO
+(``operand_a_basis[6]/SI`` from ``partial_a_high[1]/QN``), which the ECO did
+not touch. The worst listed path is again the ``s_axi_wdata`` input, +10.4
+ps.
+
+Into an SRAM macro at SS, +455.7 ps (sign-off: +461.9 ps to the same pin,
+``u_capture.u_tx_memory[0]`` ``wd_in[46]``), 4.5 ps less than before the ECO
+for the longer wires through the three hold buffers. Out of an SRAM macro at
+SS, +249.6 ps, from ``u_capture.u_tx_memory[3]`` ``rd_out[30]`` through the
+read multiplexer to ``u_capture.read_data[30]``, 6.8 ps less. Both keep the
+limits and the first changes of the signed-off block.

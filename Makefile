@@ -183,8 +183,9 @@ signoff-timing: $(ROUTED_DEF)
 	signoff run signoff/dpd.toml --only slack,electrical --out $(BUILD_DIR)/signoff_route -j $(THREADS)
 
 # The signed-off block, then its ECO for the late kit, each with the project's
-# own checks, and the hand-off views of both
-signoff: $(ROUTED_DEF)
+# own checks, and the hand-off views of both. The utilization check reads the
+# placed DEF, which the routed layout does not need, so it is built here too.
+signoff: $(ROUTED_DEF) $(PLACED_DEF)
 	signoff run signoff/dpd.toml --out $(BUILD_DIR)/signoff_full -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) checks paths
 	$(MAKE) eco

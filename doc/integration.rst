@@ -8,7 +8,7 @@ Placement and pins
 
 The block is a rectangle 1.5 times as wide as it is tall. The TX input pins are on the west edge, at the middle, so crest-factor reduction should abut there. The TX output pins are on the east edge toward the upconverter, and the observation input pins on the south edge, west of the centre. Clocks, resets, AXI, ``irq``, slot and scan pins are on the north edge. Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, and the supply pins are on M9.
 
-The die is 208.502 x 140.341 um and does not change with the netlist. The pin groups, as placed in run rebuild_01, are below, with positions in um from the die's lower left corner. The LEF abstract (``dpd.lef``) is the reference for every pin's exact shape.
+The die is 208.502 x 140.341 um and does not change with the netlist. The pin groups, as placed in run rebuild_02, are below, with positions in um from the die's lower left corner. The LEF abstract (``dpd.lef``) is the reference for every pin's exact shape.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ Signal routing inside the block stops at M7, and M8 and M9 carry its supply mesh
 Clocks and resets
 -----------------
 
-``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` divided by two and its rising edges aligned with every other ``clk`` rising edge at the block's pins, because the block times paths between them as ordinary synchronous paths and has no synchronizers between them. The chip's tree balances the block's clock pins against its neighbours with the insertion delays below, from the clock pin to the registers and to the SRAM clock pins, on the extracted layout of run rebuild_01 (``make checks``, skew check). Each figure is taken midway between the early and the late arrival, so the block's own derate cancels out. The SRAM clock pins hang on the register tree, some earlier than the registers to save hold buffers and some later.
+``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` divided by two and its rising edges aligned with every other ``clk`` rising edge at the block's pins, because the block times paths between them as ordinary synchronous paths and has no synchronizers between them. The chip's tree balances the block's clock pins against its neighbours with the insertion delays below, from the clock pin to the registers and to the SRAM clock pins, on the extracted layout of run rebuild_02 (``make checks``, skew check). Each figure is taken midway between the early and the late arrival, so the block's own derate cancels out. The SRAM clock pins hang on the register tree, some earlier than the registers to save hold buffers and some later.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ The mean arrivals of the two clocks at their registers differ by 5.6 ps at SS an
 Power
 -----
 
-VDD and VSS enter on M9. The specification allows a static drop of 2.5% on each rail, and since the block's own drop adds to the chip grid's, the chip must keep its share of the drop to the block's supply pins within what is left of the chip budget. The sign-off of run rebuild_01 fed each rail at its ten M9 pin shapes with an ideal supply at 0.7 V and 67.4 mW, with 3 mW for each 256 x 64 macro and 4 mW for each 64 x 256 macro, and found the drops below.
+VDD and VSS enter on M9. The specification allows a static drop of 2.5% on each rail, and since the block's own drop adds to the chip grid's, the chip must keep its share of the drop to the block's supply pins within what is left of the chip budget. The sign-off of run rebuild_02 fed each rail at its ten M9 pin shapes with an ideal supply at 0.7 V and 67.4 mW, with 3 mW for each 256 x 64 macro and 4 mW for each 64 x 256 macro, and found the drops below.
 
 .. list-table::
    :header-rows: 1
@@ -121,12 +121,12 @@ VDD and VSS enter on M9. The specification allows a static drop of 2.5% on each 
      - 1.21 mV
      - 1.71%, 12.0 mV
 
-So the chip grid, from its supplies to the block's M9 pins, may drop at most 1.56% of the supply on VDD and 1.71% on VSS under the block's load. The ECO of run rebuild_01 gave the same drops to within 0.01 points.
+So the chip grid, from its supplies to the block's M9 pins, may drop at most 1.56% of the supply on VDD and 1.71% on VSS under the block's load. The ECO of run rebuild_02 gave the same drops to within 0.01 points.
 
 Test
 ----
 
-Scan has sixteen chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at up to 200 MHz (5 ns) with ``scan_en`` at 1 and the tester clock on both clock pins. Capture uses the functional clocks. The reset synchronizers are not on any chain. The chains of run rebuild_01 hold 7,168 flops, as the scan shift check counted them.
+Scan has sixteen chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at up to 200 MHz (5 ns) with ``scan_en`` at 1 and the tester clock on both clock pins. Capture uses the functional clocks. The reset synchronizers are not on any chain. The chains of run rebuild_02 hold 7,168 flops, as the scan shift check counted them.
 
 .. list-table::
    :header-rows: 1

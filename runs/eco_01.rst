@@ -132,7 +132,7 @@ the signed-off netlist.
 Worst paths
 -----------
 
-The excerpts come from the sign-off reports of the ECO in run rebuild_01,
+The excerpts come from the sign-off reports of the ECO in run rebuild_02,
 which rebuilt this ECO from a clean checkout with the same figures, timed with
 the late kit's libraries and extraction rules. The paths into and out of the
 SRAM macros come from ``make paths-eco`` on the same layout.

@@ -105,7 +105,7 @@ at SS once the late kit's wire capacitance is applied (run eco_01).
 Worst paths
 -----------
 
-The excerpts below come from the sign-off reports of run rebuild_01, which
+The excerpts below come from the sign-off reports of run rebuild_02, which
 rebuilt this layout from a clean checkout and gave the same figures
 (``build/signoff_full/timing/<mode>/<corner>/``). Sign-off reports five paths
 for each path group, so the paths into and out of the SRAM macros come from

@@ -10,35 +10,39 @@ flow's estimates. Overflow is that of the timing-driven global placement up to
 the clock tree, and then the tracks over the global router's adjusted
 capacity. Area is the report's design area, cells and macros together.
 
-=========  ==================================  ============  =======  =========  =====  ========  ====  =========
-Run        Change                              Stage         WNS      TNS        Hold   Overflow  DRC   Area um2
-=========  ==================================  ============  =======  =========  =====  ========  ====  =========
-place_01   first placement of the RTL          placement     -443.1   -84,866.8  -9.0   0.098     n/a   17,259
-place_02   timing repair after placement       placement     +17.7    0          +0.3   0.098     n/a   17,204
-place_03   repair held to the allowed cells    placement     +7.2     0          +0.3   0.098     n/a   17,510
-place_04   wider mesh spacing, narrower        placement     +21.0    0          +6.2   0.098     n/a   17,394
-           clean-up at the scan ports
-cts_01     placement regions removed before    clock tree    n/a      n/a        n/a    n/a       n/a   n/a
-           the tree
-cts_02     macro clock buffers, AXI root       clock tree    +15.7    0          +10.0  n/a       n/a   n/a
-           pads, hold repair at two corners
-route_01   first routed layout, store channel  GDS           +29.0    0          +7.8   21        0     17,334
-           35 um, M6 and M7 adjusted 15%
-route_02   port buffers put back and held      GDS           +18.2    0          +9.0   29        0     17,340
-route_03   two taps per branch, sign-off pass  GDS           +29.9    0          +10.3  15        0     15,496
-route_04a  regions end with global placement,  GDS           n/a      n/a        n/a    9         0     15,540
-           observation pins off the corner
-route_04b  cells outside the regions placed    global route  n/a      n/a        n/a    5         n/a   15,582
-           by their nets
-route_04c  half density along the store pin    global route  n/a      n/a        n/a    17        n/a   15,556
-           edges (dropped)
-route_04   store channel at 55% in global      GDS           +22.0    0          +9.8   0         0     15,579
-           placement, sign-off pass
-eco_01     late kit ECO on route_04, setup     GDS           +22.6    0          +9.9   n/a       0     15,579
-           given back to 20 ps, sign-off pass
-eco_probe  trial of the ECO at 25 ps of setup  GDS           n/a      n/a        n/a    n/a       0     n/a
-           margin, not handed over
-=========  ==================================  ============  =======  =========  =====  ========  ====  =========
+==========  ==================================  ============  =======  =========  =====  ========  ====  =========
+Run         Change                              Stage         WNS      TNS        Hold   Overflow  DRC   Area um2
+==========  ==================================  ============  =======  =========  =====  ========  ====  =========
+place_01    first placement of the RTL          placement     -443.1   -84,866.8  -9.0   0.098     n/a   17,259
+place_02    timing repair after placement       placement     +17.7    0          +0.3   0.098     n/a   17,204
+place_03    repair held to the allowed cells    placement     +7.2     0          +0.3   0.098     n/a   17,510
+place_04    wider mesh spacing, narrower        placement     +21.0    0          +6.2   0.098     n/a   17,394
+            clean-up at the scan ports
+cts_01      placement regions removed before    clock tree    n/a      n/a        n/a    n/a       n/a   n/a
+            the tree
+cts_02      macro clock buffers, AXI root       clock tree    +15.7    0          +10.0  n/a       n/a   n/a
+            pads, hold repair at two corners
+route_01    first routed layout, store channel  GDS           +29.0    0          +7.8   21        0     17,334
+            35 um, M6 and M7 adjusted 15%
+route_02    port buffers put back and held      GDS           +18.2    0          +9.0   29        0     17,340
+route_03    two taps per branch, sign-off pass  GDS           +29.9    0          +10.3  15        0     15,496
+route_04a   regions end with global placement,  GDS           n/a      n/a        n/a    9         0     15,540
+            observation pins off the corner
+route_04b   cells outside the regions placed    global route  n/a      n/a        n/a    5         n/a   15,582
+            by their nets
+route_04c   half density along the store pin    global route  n/a      n/a        n/a    17        n/a   15,556
+            edges (dropped)
+route_04    store channel at 55% in global      GDS           +22.0    0          +9.8   0         0     15,579
+            placement, sign-off pass
+eco_01      late kit ECO on route_04, setup     GDS           +22.6    0          +9.9   n/a       0     15,579
+            given back to 20 ps, sign-off pass
+eco_probe   trial of the ECO at 25 ps of setup  GDS           n/a      n/a        n/a    n/a       0     n/a
+            margin, not handed over
+rebuild_01  clean rebuild with the outline      GDS           +22.0    0          +9.8   0         0     15,579
+            fixed, stopped at the own checks
+rebuild_02  clean rebuild of the block and its  GDS           +22.0    0          +9.8   0         0     15,579
+            ECO, release run of release 1.0
+==========  ==================================  ============  =======  =========  =====  ========  ====  =========
 
 Each run has a record beside this file.
 

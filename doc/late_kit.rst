@@ -65,6 +65,8 @@ The signed-off layout (run route_04) already had no banned cell, because synthes
      - 67.59 mW
      - +0.16 mW
 
+Run rebuild_02 rebuilt the signed-off block and this ECO from a clean checkout and gave the same 19 resized cells and every figure above again, with both sign-offs judged at the release bars.
+
 A trial run (eco_probe) asked the same script for 25 ps of setup margin, to see the ECO path work on this block. It sized 120 cells and added 29 buffers, 0.29% of the instances, moved none, routed 521 nets again without a router violation, and passed its bounds. Its result is not handed over.
 
 What the update would have cost without the bar

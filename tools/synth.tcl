@@ -10,7 +10,7 @@ foreach lib $::env(SYNTH_LIB_FILES) {
 foreach lef $::env(SYNTH_LEF_FILES) {
   read_lef $lef
 }
-flow_source $::env(PLATFORM_DIR)/setRC.tcl
+flow_source $::env(SYNTH_SET_RC)
 set_dont_use $::env(SYNTH_DONT_USE)
 
 # Sources

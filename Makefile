@@ -1,4 +1,4 @@
-# Build of the dpd block: synthesis to GDS
+# Build of the dpd block and its derivative: synthesis to GDS
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -7,7 +7,9 @@ THREADS ?= 8
 PYTHON_EXE ?= python3
 
 DESIGN_JSON ?= design.json
-DESIGN_TOP = dpd
+DESIGN_TOP ?= dpd
+FLOW_CONFIG ?= flow/config.mk
+SIGNOFF_CONFIG ?= signoff/dpd.toml
 BUILD_DIR ?= build
 TAPS ?=
 
@@ -32,24 +34,25 @@ SLOW_LIB_FILES = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SET_RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 
 # Build products
 SYNTH_DIR = $(BUILD_DIR)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/dpd.v
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 FLOW_WORK = $(BUILD_DIR)/flow
-RESULTS = $(FLOW_WORK)/results/asap7/dpd/base
+RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_TOP)/base
 PLACE_DIR = $(BUILD_DIR)/place
-PLACED_DEF = $(PLACE_DIR)/dpd.def
-PLACED_NETLIST = $(PLACE_DIR)/dpd.v
+PLACED_DEF = $(PLACE_DIR)/$(DESIGN_TOP).def
+PLACED_NETLIST = $(PLACE_DIR)/$(DESIGN_TOP).v
 ROUTE_DIR = $(BUILD_DIR)/route
-ROUTED_DEF = $(ROUTE_DIR)/dpd.def
+ROUTED_DEF = $(ROUTE_DIR)/$(DESIGN_TOP).def
 EQUIV_DIR = $(BUILD_DIR)/equivalence
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
        WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
        SYNTH_NETLIST=$(CURDIR)/$(SYNTH_NETLIST) \
-       NUM_CORES=$(THREADS)
+       NUM_CORES=$(THREADS) $(ORFS_KIT)
 
 # From the clock tree on, every stage is timed at the slow and the fast corner.
 ORFS_CORNERS = $(ORFS) CORNERS="slow fast"
@@ -69,7 +72,7 @@ all: place
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(KIT_FILES)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	@echo "Synthesis of $(DESIGN_TOP) $(RTL_PARAMETERS) into $(SYNTH_NETLIST)"
 	@$(synthesize)
@@ -84,7 +87,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl \
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_CONFIG) flow/config.mk flow/floorplan.tcl \
                             flow/scan_replace.tcl flow/pdn.tcl flow/floorplan_views.tcl
 	$(ORFS) do-floorplan
 
@@ -137,14 +140,14 @@ route: $(ROUTED_DEF)
 $(ROUTED_DEF): $(RESULTS)/5_route.odb flow/final_prepare.tcl flow/final_timing.tcl flow/hold_buffers.tcl
 	$(ORFS_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(ROUTE_DIR)
-	cp $(RESULTS)/6_final.gds $(ROUTE_DIR)/dpd.gds
-	cp $(RESULTS)/6_final.v $(ROUTE_DIR)/dpd.v
+	cp $(RESULTS)/6_final.gds $(ROUTE_DIR)/$(DESIGN_TOP).gds
+	cp $(RESULTS)/6_final.v $(ROUTE_DIR)/$(DESIGN_TOP).v
 	cp $(RESULTS)/6_final.def $@
 
 # Checks of the placed block
 check: $(PLACED_DEF)
 	python3 scripts/check_layout.py --def $(PLACED_DEF) --floorplan-def $(RESULTS)/2_floorplan.def \
-	  --config flow/config.mk --synth-netlist $(SYNTH_NETLIST) --lef $(LEF_FILES)
+	  --config $(FLOW_CONFIG) --synth-netlist $(SYNTH_NETLIST) --lef $(LEF_FILES)
 
 # A hand-written layout, as CASE.def with its netlist CASE.v
 check-case:
@@ -154,33 +157,34 @@ check-case:
 equiv: $(PLACED_DEF)
 	$(prove_equivalence)
 
-image: $(PLACE_DIR)/dpd.png
+image: $(PLACE_DIR)/$(DESIGN_TOP).png
 
-$(PLACE_DIR)/dpd.png: $(PLACED_DEF) scripts/layout_image.tcl
+$(PLACE_DIR)/$(DESIGN_TOP).png: $(PLACED_DEF) scripts/layout_image.tcl
 	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(PLACE_DIR)/image.log 2>&1
 	test -s $@
 
-route-image: $(ROUTE_DIR)/dpd.png
+route-image: $(ROUTE_DIR)/$(DESIGN_TOP).png
 
-$(ROUTE_DIR)/dpd.png: $(ROUTED_DEF) scripts/layout_image.tcl
+$(ROUTE_DIR)/$(DESIGN_TOP).png: $(ROUTED_DEF) scripts/layout_image.tcl
 	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(ROUTE_DIR)/image.log 2>&1
 	test -s $@
 
 # Cells coloured by unit, macros and pin groups, without wiring
-unit-image: $(ROUTE_DIR)/dpd_units.png
+unit-image: $(ROUTE_DIR)/$(DESIGN_TOP)_units.png
 
-$(ROUTE_DIR)/dpd_units.png: $(ROUTED_DEF) scripts/unit_picture.py
-	$(PYTHON_EXE) scripts/unit_picture.py --def $(ROUTED_DEF) --lef $(LEF_FILES) --out $@
+$(ROUTE_DIR)/$(DESIGN_TOP)_units.png: $(ROUTED_DEF) scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(ROUTED_DEF) --lef $(LEF_FILES) --out $@ --top $(DESIGN_TOP) \
+	  $(if $(UNIT_PREFIX),--prefix $(UNIT_PREFIX))
 
 early: $(PLACED_DEF)
-	signoff run signoff/dpd.toml --early $(PLACED_DEF) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS)
 
 # Sign-off of the routed block: slack and electrical checks between layouts,
 # and the whole run, which needs about an hour and much memory.
 signoff-timing: $(ROUTED_DEF)
-	signoff run signoff/dpd.toml --only slack,electrical --out $(BUILD_DIR)/signoff_route -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD_DIR)/signoff_route -j $(THREADS)
 
 # The signed-off block, then its ECO for the late kit, each with the project's
 # own checks, and the hand-off views of both. The utilization check reads the
@@ -210,7 +214,8 @@ latekit-cost:
 # The build folder itself may be a link, so only its contents go.
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(ROUTE_DIR) $(EQUIV_DIR) $(BUILD_DIR)/taps3 $(BUILD_DIR)/taps2 $(BUILD_DIR)/full_kit \
-	  $(BUILD_DIR)/checks $(BUILD_DIR)/check_cases $(BUILD_DIR)/checks_eco $(ECO_DIR) $(LATEKIT_DIR) $(BUILD_DIR)/views
+	  $(BUILD_DIR)/checks $(BUILD_DIR)/check_cases $(BUILD_DIR)/checks_eco $(ECO_DIR) $(LATEKIT_DIR) $(BUILD_DIR)/views \
+	  $(TAPS3_BUILD_DIR)
 
 # The project's own checks, which read the variables above
 include scripts/checks.mk
@@ -218,3 +223,27 @@ include scripts/checks.mk
 # Late kit update and ECO, hand-off views
 include eco/eco.mk
 include flow/views.mk
+
+# A level built on the late kit from synthesis on reads the kit copy at every
+# step: libraries, LEFs, wire values and extraction rules. The names of the
+# files stay the installed kit's.
+ifeq ($(KIT),late)
+LATEKIT_PATH := $(abspath $(LATEKIT_DIR))
+LATEKIT_LIB_FILES_TT := $(call latekit_libs,TT)
+LATEKIT_LIB_FILES_FF := $(call latekit_libs,FF)
+SLOW_LIB_FILES := $(call latekit_libs,SS)
+LEF_FILES := $(subst $(PLATFORM_DIR)/lef/asap7,$(LATEKIT_PATH)/lef/asap7,$(LEF_FILES))
+SET_RC_FILE := $(LATEKIT_PATH)/setRC.tcl
+KIT_FILES = $(LATEKIT_DIR)/summary.txt
+ORFS_KIT = LIB_FILES="$(SLOW_LIB_FILES)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(LATEKIT_LIB_FILES_FF)" \
+           TECH_LEF=$(firstword $(LEF_FILES)) SC_LEF=$(word 2,$(LEF_FILES)) ADDITIONAL_LEFS="$(wordlist 3,$(words $(LEF_FILES)),$(LEF_FILES))" \
+           RCX_RULES=$(LATEKIT_PATH)/rcx_patterns.rules LAYER_PARASITICS_FILE=$(SET_RC_FILE)
+CHECK_RCX_RULES := $(LATEKIT_PATH)/rcx_patterns.rules
+CHECK_WIRE_RC := $(SET_RC_FILE)
+VIEWS_RCX_RULES = $(LATEKIT_DIR)/rcx_patterns.rules
+VIEWS_LIB_FILES_TT = $(LATEKIT_LIB_FILES_TT)
+VIEWS_LIB_FILES_FF = $(LATEKIT_LIB_FILES_FF)
+endif
+
+# The derivative at three taps
+include flow/taps3.mk

@@ -5,12 +5,12 @@ LATEKIT_THREADS ?= 4
 
 # Kit files, named as the flow names them, at every corner
 LATEKIT_CORNERS = SS TT FF
-LATEKIT_LIB_FILES = $(foreach corner,$(LATEKIT_CORNERS), \
+LATEKIT_LIB_FILES := $(foreach corner,$(LATEKIT_CORNERS), \
                       $(subst _SS_,_$(corner)_,$(filter $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_%,$(SLOW_LIB_FILES))))
-LATEKIT_LEF_FILES = $(filter $(PLATFORM_DIR)/lef/asap7sc7p5t_%,$(LEF_FILES))
-LATEKIT_TECH_LEF = $(filter $(PLATFORM_DIR)/lef/asap7_tech_%,$(LEF_FILES))
-LATEKIT_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-LATEKIT_SET_RC = $(PLATFORM_DIR)/setRC.tcl
+LATEKIT_LEF_FILES := $(filter $(PLATFORM_DIR)/lef/asap7sc7p5t_%,$(LEF_FILES))
+LATEKIT_TECH_LEF := $(filter $(PLATFORM_DIR)/lef/asap7_tech_%,$(LEF_FILES))
+LATEKIT_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+LATEKIT_SET_RC := $(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: latekit
 

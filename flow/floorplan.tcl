@@ -13,6 +13,9 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set halo $::env(MACRO_ROWS_HALO_X)
 
+# A wrapper level puts its instance name before every unit's cells.
+set ::unit_prefix [expr {[info exists ::env(UNIT_PREFIX)] ? $::env(UNIT_PREFIX) : ""}]
+
 proc macros_named {master pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -37,11 +40,14 @@ proc unit_area {prefix} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore] || ![string match "$prefix.*" [$inst getName]]} continue
+    if {![$master isCore] || ![string match "$::unit_prefix$prefix.*" [$inst getName]]} continue
     if {[regexp {^DFFHQN(x[0-9]_ASAP7_75t_.*)$} [$master getName] -> twin]} {
       set master [$db findMaster SDFH$twin]
     }
     set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+  if {$area == 0.0} {
+    error "no cells of unit $::unit_prefix$prefix"
   }
   return $area
 }
@@ -161,7 +167,7 @@ proc add_region {name prefixes boxes} {
   foreach prefix $prefixes {
     set cells [expr {$cells + [unit_area $prefix]}]
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isCore] && [string match "$prefix.*" [$inst getName]]} {
+      if {[[$inst getMaster] isCore] && [string match "$::unit_prefix$prefix.*" [$inst getName]]} {
         $group addInst $inst
       }
     }

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -168,6 +169,12 @@ def read_settings(path):
     settings = {}
     with open(path) as config:
         for line in config:
+            # A file of settings that includes another from its own folder
+            included = re.match(r"^\s*include\s+(.+?)\s*$", line)
+            if included:
+                name = re.sub(r"\$\(.*\)", "", included.group(1))
+                settings.update(read_settings(os.path.join(os.path.dirname(path), name)))
+                continue
             match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -210,7 +217,8 @@ def check_floorplan(report, floorplan, sizes, synthesized_area, settings):
         density = cells / band_area
         report.expect(density <= BAND_DENSITY + 0.005,
                       f"centre band is {density:.3f} full at the floorplan, over {BAND_DENSITY}")
-        report.expect(all(name.startswith("u_array.") for name in floorplan.groups.get("array", [])),
+        array = settings.get("UNIT_PREFIX", "") + "u_array."
+        report.expect(all(name.startswith(array) for name in floorplan.groups.get("array", [])),
                       "the centre band's group holds cells outside u_array")
     print(f"floorplan: core {x1 - x0:.1f} x {y1 - y0:.1f} um, utilization {utilization:.3f}")
 

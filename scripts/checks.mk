@@ -20,9 +20,9 @@ BANNED_LIMIT_PCT = 10
 # Layouts and netlists
 # The routed views are read once they exist, the placed ones until then.
 CHECK_ROUTE_DIR ?= $(BUILD_DIR)/route
-FINAL_NETLIST ?= $(firstword $(wildcard $(CHECK_ROUTE_DIR)/dpd.v) $(PLACED_NETLIST))
-FINAL_DEF ?= $(firstword $(wildcard $(CHECK_ROUTE_DIR)/dpd.def) $(PLACED_DEF))
-FINAL_SPEF ?= $(wildcard $(CHECK_ROUTE_DIR)/dpd.spef)
+FINAL_NETLIST ?= $(firstword $(wildcard $(CHECK_ROUTE_DIR)/$(DESIGN_TOP).v) $(PLACED_NETLIST))
+FINAL_DEF ?= $(firstword $(wildcard $(CHECK_ROUTE_DIR)/$(DESIGN_TOP).def) $(PLACED_DEF))
+FINAL_SPEF ?= $(wildcard $(CHECK_ROUTE_DIR)/$(DESIGN_TOP).spef)
 
 # Wire values of the kit, or of its late update for the ECO's layout
 export CHECK_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
@@ -37,6 +37,7 @@ BENCH_FILES = $(call json_value," ".join(design["bench"]["files"]))
 WORKLOAD_ARGS = $(call json_value,next(run for run in design["bench"]["plusargs"] if "test=workload" in run))
 CLOCK_PERIOD_NS = $(call json_value,design["clocks"][0]["period_ns"])
 MACRO_MASTERS = $(call json_value," ".join(design["macros"]))
+BENCH_DEFINES = $(call json_value," ".join(design["bench"].get("defines") or []))
 
 .PHONY: FORCE checks checks-bad check-scan check-reset check-utilization check-skew check-slvt \
         check-idle-power check-banned paths
@@ -71,7 +72,7 @@ $(SCAN_DIR)/obj/scan_shift_tb: scripts/scan_shift_tb.sv $(SCAN_NETLIST) $(CHECK_
                                $(CHECK_DIR)/scan.netlist
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	@echo "Building the scan shift testbench on $(SCAN_NETLIST)"
-	@$(call two_state_build,$(SCAN_DIR),scan_shift_tb,$(filter-out %.netlist,$^))
+	@$(call two_state_build,$(SCAN_DIR),scan_shift_tb,-DDUT_MODULE=$(DESIGN_TOP) $(filter-out %.netlist,$^))
 
 check-scan:
 	$(call require,$(SCAN_NETLIST),SCAN SHIFT)
@@ -97,7 +98,7 @@ check-reset: $(CHECK_DIR)/cells/four_state.v
 	@printf '%s\n' $(abspath $< $(MACRO_MODELS) $(RESET_NETLIST) scripts/reset_state_tb.sv) > $(RESET_DIR)/files.f
 	@status=0; \
 	for gates in free closed; do \
-	  $(call four_state_run,$(RESET_DIR),reset_state_tb,+period_ns=$(CLOCK_PERIOD_NS) +gates_$$gates) \
+	  $(call four_state_run,$(RESET_DIR),reset_state_tb,+define+DUT_MODULE=$(DESIGN_TOP) +period_ns=$(CLOCK_PERIOD_NS) +gates_$$gates) \
 	    > $(RESET_DIR)/$$gates.log 2>&1 || status=1; \
 	  cat $(RESET_DIR)/$$gates.log; \
 	  grep -q '^RESET STATE PASS' $(RESET_DIR)/$$gates.log || status=1; \
@@ -115,7 +116,7 @@ check-utilization:
 	  --target $(UTILIZATION_TARGET_PCT) --tolerance $(UTILIZATION_TOLERANCE_PCT) --lef $(LEF_FILES)
 
 # Clock skew and insertion delay at every corner, on the clock-tree or routed layout
-CLOCK_LAYOUT ?= $(firstword $(wildcard $(CHECK_ROUTE_DIR)/dpd.def $(RESULTS)/4_cts.odb))
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(CHECK_ROUTE_DIR)/$(DESIGN_TOP).def $(RESULTS)/4_cts.odb))
 CLOCK_SPEF ?= $(if $(filter $(CHECK_ROUTE_DIR)/%,$(CLOCK_LAYOUT)),$(FINAL_SPEF))
 CLOCK_SDC ?= $(FUNC_SDC)
 SKEW_DIR = $(CHECK_DIR)/skew
@@ -160,7 +161,7 @@ $(POWER_DIR)/obj/dpd_tb: $(BENCH_FILES) scripts/workload_trace.sv $(POWER_NETLIS
                          $(MACRO_MODELS) $(CHECK_DIR)/power.netlist
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	@echo "Building the testbench with value-change tracing on $(POWER_NETLIST)"
-	@$(call two_state_build,$(POWER_DIR),dpd_tb,$(filter-out %.netlist,$^),trace)
+	@$(call two_state_build,$(POWER_DIR),dpd_tb,$(addprefix -D,$(BENCH_DEFINES)) $(filter-out %.netlist,$^),trace)
 
 # The first run finds the windows, and each window then gets a run of its own.
 $(POWER_DIR)/full_load.vcd $(POWER_DIR)/idle.vcd &: $(POWER_DIR)/obj/dpd_tb

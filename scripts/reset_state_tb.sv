@@ -45,7 +45,11 @@ module reset_state_tb;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
-  dpd dut (.*);
+  // The netlist's top, dpd unless the build names another
+`ifndef DUT_MODULE
+`define DUT_MODULE dpd
+`endif
+  `DUT_MODULE dut (.*);
 
   `include "clock_gate_forces.svh"
 

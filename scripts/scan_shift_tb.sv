@@ -49,7 +49,11 @@ module scan_shift_tb;
   // The tester drives one shift clock into both clock ports.
   assign axi_clk = clk;
 
-  dpd dut (.*);
+  // The netlist's top, dpd unless the build names another
+`ifndef DUT_MODULE
+`define DUT_MODULE dpd
+`endif
+  `DUT_MODULE dut (.*);
 
   // Applied and observed bits, one queue a chain
   bit applied [CHAINS][$];

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a dpd layout with the cells coloured by unit, the macros and the pin groups, without wiring."""
+"""Picture of a block layout with the cells coloured by unit, the macros and the pin groups, without wiring."""
 
 import argparse
 import re
@@ -91,6 +91,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top", default="dpd", help="the layout's cell name")
+    parser.add_argument("--prefix", default="", help="instance path before the units, as u_dpd.")
     parser.add_argument("--width", type=int, default=900)
     arguments = parser.parse_args()
 
@@ -99,7 +101,7 @@ def main():
 
     layout = db.Layout()
     layout.dbu = 0.001
-    top = layout.create_cell("dpd")
+    top = layout.create_cell(arguments.top)
     outline = layout.layer(1, 0)
     macro_layer = layout.layer(2, 0)
     other_layer = layout.layer(3, 0)
@@ -130,7 +132,7 @@ def main():
             top.shapes(macro_layer).insert(box)
             top.shapes(label_layer).insert(label(macro_label(name), box.center().x, box.center().y))
             continue
-        unit = name.split(".", 1)[0]
+        unit = name[len(arguments.prefix):].split(".", 1)[0] if name.startswith(arguments.prefix) else None
         if unit in unit_layers:
             top.shapes(unit_layers[unit]).insert(box)
             counts[unit] += 1

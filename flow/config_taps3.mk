@@ -1,0 +1,18 @@
+# Flow settings for dpd_taps3, the block at three taps per branch, on ASAP7
+# with the late kit update. Every setting is the block's but the name, the
+# wrapper level and the outline. The root Makefile passes the late kit's
+# libraries, LEFs and wire values.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# Design
+export DESIGN_NAME = dpd_taps3
+
+# The wrapper instantiates the block as u_dpd, so every unit's cells carry
+# that name first.
+export UNIT_PREFIX = u_dpd.
+
+# Floorplan
+# Sized once, at the derivative's first synthesis, by the block's rule: 1.5:1,
+# 52% at the floorplan, 2 um margins, the core snapped to the row grid.
+export DIE_AREA = 0 0 219.240 147.493
+export CORE_AREA = 2.052 2.160 217.188 145.260

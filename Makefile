@@ -63,7 +63,7 @@ define stage_def
 	  ODB_FILE=$(CURDIR)/$(RESULTS)/$(1).odb DEF_FILE=$(CURDIR)/$(RESULTS)/$(1).def > /dev/null
 endef
 
-.PHONY: all synth floorplan place cts grt droute fill route check check-case equiv image route-image unit-image \
+.PHONY: all synth floorplan place cts grt droute fill route check check-case equiv equiv-route equiv-eco image route-image unit-image \
         early signoff-timing signoff counts latekit-cost clean
 .DELETE_ON_ERROR:
 
@@ -155,6 +155,17 @@ check-case:
 	  --config flow/config.mk --synth-netlist $(CASE).v --lef $(LEF_FILES)
 
 equiv: $(PLACED_DEF)
+	$(prove_equivalence)
+
+# The routed netlists against the RTL, by the same proof
+equiv-route: EQUIV_NETLIST = $(ROUTE_DIR)/$(DESIGN_TOP).v
+equiv-route: EQUIV_DIR = $(BUILD_DIR)/equivalence_route
+equiv-route: $(ROUTED_DEF)
+	$(prove_equivalence)
+
+equiv-eco: EQUIV_NETLIST = $(ECO_DIR)/dpd.v
+equiv-eco: EQUIV_DIR = $(BUILD_DIR)/equivalence_eco
+equiv-eco: $(ECO_DIR)/dpd.def
 	$(prove_equivalence)
 
 image: $(PLACE_DIR)/$(DESIGN_TOP).png

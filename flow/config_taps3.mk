@@ -16,3 +16,15 @@ export UNIT_PREFIX = u_dpd.
 # 52% at the floorplan, 2 um margins, the core snapped to the row grid.
 export DIE_AREA = 0 0 219.240 147.493
 export CORE_AREA = 2.052 2.160 217.188 145.260
+
+# The array's band takes 172 of the core's 215 um at its 55% density, so
+# u_basis and u_combiner sit mostly in the north corners beside the store
+# macros, and 50% more accumulator and coefficient wires meet u_store. The
+# store channel is therefore 50 um wide, against the block's 35.
+export STORE_CHANNEL = 50
+
+# Global route
+# M6 carries every horizontal wire over the macro rows. With the block's 15%
+# reserve it ended two or three tracks over at gcells beside the macros, with
+# free tracks, in every floorplan tried, so the derivative keeps 10% of it.
+export M6_ADJUSTMENT = 0.10

@@ -35,18 +35,20 @@ endef
 # moved and no cone of logic rebuilt, so that only sizes and buffers change.
 ECO_REPAIR_ARGS = -skip_cell_moves -skip_remap
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a netlist with the RTL, the placed one unless EQUIV_NETLIST names another
 # The scan outputs come off both sides and the scan enable is held low, so that
 # the functional logic is compared.
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+
 define prove_equivalence
-	@echo "Equivalence of $(PLACED_NETLIST) with the RTL, in $(EQUIV_DIR)"
+	@echo "Equivalence of $(EQUIV_NETLIST) with the RTL, in $(EQUIV_DIR)"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	@$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
 	  $(foreach dir,$(RTL_INCLUDES),-I $(dir)) $(foreach parameter,$(RTL_PARAMETERS),-G $(parameter)) \
 	  --remove-port scan_out -o $(EQUIV_DIR)/inputs/reference.v \
 	  --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
-	@python3 tools/strip_ports.py scan_out $(PLACED_NETLIST) $(EQUIV_DIR)/inputs/placed.v
+	@python3 tools/strip_ports.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/placed.v
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	@printf '%s\n' \
 	  "input_paths:" \

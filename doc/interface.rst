@@ -106,7 +106,7 @@ Ports
      - north
      - scan chain outputs, 0 in the RTL until scan is inserted
 
-The AXI4-Lite port has ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[15:0]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid`` and ``s_axi_rready``. There are no protection signals, because the block treats every access alike.
+The AXI4-Lite port has ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[15:0]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid`` and ``s_axi_rready``. There are no protection signals, because the block treats every access alike. As in AXI4-Lite, ``s_axi_bresp`` and ``s_axi_rresp`` mean something only while ``s_axi_bvalid`` and ``s_axi_rvalid`` are high. A write is accepted at its address handshake, and its data may follow later. How many cycles an access takes is not fixed, and the waits given on this page are bounds.
 
 In the tables below a "cycle" is one ``clk`` period. Cycle c is the period that ends with the rising edge at which an input is sampled, and an output that is "high in cycle c" is stable from just after the edge that starts cycle c.
 
@@ -173,7 +173,7 @@ Each reset pin enters a two-flop synchronizer and a register tree, so the logic 
 
 - ``tx_in_valid``, ``obs_in_valid`` and ``slot_strobe`` are ignored while the core is in reset and at the first four ``clk`` edges at which ``rst_n`` is high. They are honoured from the fifth.
 - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI domain is in reset and until the fourth ``axi_clk`` edge at which ``axi_rst_n`` is high, and ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low. An access presented in the first cycle after that completes normally. ``s_axi_rdata`` is 0 while ``s_axi_rvalid`` is low.
-- While the core is in reset, an AXI access to a core register (every register but ``EVENTS`` and ``IRQ_ENABLE``) or to a memory window ends with SLVERR, and nothing is written. An access accepted once the core has left reset is served normally.
+- While the core is in reset, an AXI access to a core register (every register but ``EVENTS`` and ``IRQ_ENABLE``) or to a memory window ends with SLVERR, and nothing is written. This holds for a write whose address is accepted before or during a core reset even when its data arrives after the core has left reset. An access accepted once the core has left reset is served normally.
 - An access in progress in the core when ``rst_n`` asserts ends with SLVERR. A register write may have landed or not, and is reset anyway. A store write leaves the word old or new.
 - An access in progress when ``axi_rst_n`` asserts gets no response. Its effect in the core is undefined, but a store word is never left half written.
 - The core finishes such an access on its own, since a store read-modify-write cannot be cut. An access accepted after the AXI reset is passed to the core only once that earlier access is finished, so it always gets its own response. It waits at most 16 cycles for this, on top of its normal service time.

@@ -197,17 +197,19 @@ early: $(PLACED_DEF)
 signoff-timing: $(ROUTED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD_DIR)/signoff_route -j $(THREADS)
 
-# The signed-off block, then its ECO for the late kit, each with the project's
-# own checks, and the hand-off views of both. The utilization check reads the
-# placed DEF, which the routed layout does not need, so it is built here too.
+# The signed-off block, then its ECO for the late kit, then the derivative,
+# each with the project's own checks and an equivalence proof of its routed
+# netlist, and the hand-off views of all three. The utilization check reads
+# the placed DEF, which the routed layout does not need, so it is built here too.
 signoff: $(ROUTED_DEF) $(PLACED_DEF)
 	signoff run signoff/dpd.toml --out $(BUILD_DIR)/signoff_full -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) checks paths
+	$(MAKE) checks paths equiv-route
 	$(MAKE) eco
 	signoff run signoff/dpd_eco.toml --out $(BUILD_DIR)/signoff_eco -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) checks-eco paths-eco
+	$(MAKE) checks-eco paths-eco equiv-eco
 	$(MAKE) views views-eco
 	$(MAKE) unit-image
+	$(MAKE) signoff-taps3
 
 # Cell counts at both accepted sizes of the tap array
 counts:

@@ -28,3 +28,9 @@ export STORE_CHANNEL = 50
 # reserve it ended two or three tracks over at gcells beside the macros, with
 # free tracks, in every floorplan tried, so the derivative keeps 10% of it.
 export M6_ADJUSTMENT = 0.10
+
+# Timing repair
+# The repairs after placement, the clock tree and global route aim 15 ps above
+# zero, to keep about the block's 20 ps of setup margin at sign-off. It cost
+# about 100 more SLVT cells and 5 um2 (run taps3_route_03).
+export SETUP_SLACK_MARGIN = 15

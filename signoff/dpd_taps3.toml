@@ -6,10 +6,15 @@ design = "design_taps3.json"
 
 related_clocks = [["clk", "axi_clk"]]
 
+# The derivative's build folder; another one, such as a trial layout's, is
+# judged with -D build=FOLDER.
+[vars]
+build = "build/dpd_taps3"
+
 [files]
-synth = "build/dpd_taps3/synth/dpd_taps3.v"
-def = "build/dpd_taps3/route/dpd_taps3.def"
-gds = "build/dpd_taps3/route/dpd_taps3.gds"
+synth = "$build/synth/dpd_taps3.v"
+def = "$build/route/dpd_taps3.def"
+gds = "$build/route/dpd_taps3.gds"
 
 # The late kit: banned cells removed from the libraries and LEFs, wire
 # capacitance raised in the extraction rules. The SLVT sequential libraries

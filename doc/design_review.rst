@@ -93,3 +93,33 @@ A second reading of the plan against the requirements gave four more cases. Each
      - The delay lines are cleared at reset, at the start of each pass and when the array returns to transmit. The interface now states the history as zero after a reset and after every run. The design already did this.
      - bench run ``test=adapt_delay``: the first samples after a finished run, an abandoned run and a core reset in mid-traffic, with large coefficients on every later tap, bit-exact. Passes. Four-state reset simulation of the netlist: every output sample known after reset with set 0 written in full (own script).
 
+
+Derivative at three taps
+------------------------
+
+The plan for ``dpd_taps3`` was reviewed in the same way before its build. The specification's section on the derivative carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - No three-tap top that sign-off could see. The RTL's default is two taps and neither sign-off nor the testbench overrides parameters, so a top renamed at synthesis left the bench, coverage and mutants on two taps (the ID register read 2) and failed the netlist against the RTL. A wrapper instead put its instance name before every cell, and the floorplan's unit queries found no cells.
+     - high
+     - A one-module wrapper ``dpd_taps3`` with the ports of ``dpd`` and ``TAPS`` = 3, named as top in the derivative's design file. The bench picks its module under test by the define ``DPD_TAPS3`` and requires the ID register to read exactly the tap count it expects. The unit queries, the layout check and the unit picture take the wrapper's prefix from the flow settings, and the floorplan stops on a unit with no cells.
+     - sign-off of the derivative's sources and bench, every run reading ``ID 44500103``; equivalence of its placed and routed netlists with the wrapper (``make taps3-equiv taps3-equiv-route``, EQUIVALENT); the block rebuilt at two taps after the change, its routed DEF equal by checksum to run rebuild_02's (runs rebuild_03 and taps3_route_03).
+   * - D2
+     - The chip grid's share of the IR drop was given for one block only. The integration notes allowed the chip grid 1.56% on VDD for ``dpd`` at 67.4 mW. At three taps the block drew 73.0 mW with 1.09% inside it, so a slot built to the ``dpd`` note would see about 2.7%, over the 2.5% limit.
+     - medium
+     - The derivative's integration notes give its own share, 2.5% less its signed-off drop on each rail at its own power, and a chip slot that may take either block is planned to the smaller share.
+     - the derivative's sign-off IR figures per rail and the share table in :doc:`integration` (run rebuild_03).
+   * - D3
+     - The 20 ps setup target had no ground for the derivative. It was the ECO's own goal, to keep the margin that the update took. At three taps, +18.2 ps on the installed kit, less the late kit's 2.6 ps and the cost of clearing the overflow, left about +8 ps.
+     - medium
+     - The derivative's target is the specification's, slack at or above zero with the specified uncertainties and OCV. The 20 ps is a repair aim, not a goal, and the run record gives the margin reached.
+     - the derivative's sign-off slack at SS, TT and FF in both modes and its worst paths in the run records (runs taps3_route_01 to taps3_route_03, rebuild_03).

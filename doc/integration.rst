@@ -121,7 +121,7 @@ VDD and VSS enter on M9. The specification allows a static drop of 2.5% on each 
      - 1.21 mV
      - 1.71%, 12.0 mV
 
-So the chip grid, from its supplies to the block's M9 pins, may drop at most 1.56% of the supply on VDD and 1.71% on VSS under the block's load. The ECO of run rebuild_02 gave the same drops to within 0.01 points.
+So the chip grid, from its supplies to the block's M9 pins, may drop at most 1.56% of the supply on VDD and 1.71% on VSS under the block's load. A slot that may also take the derivative ``dpd_taps3`` must keep to its smaller share, given at the end of this page. The ECO of run rebuild_02 gave the same drops to within 0.01 points.
 
 Test
 ----
@@ -189,3 +189,115 @@ The models carry the block's own on-chip variation (5% on cells and wires, 10% o
 A derate set on an instance ranks above one on its library cell, so a chip that derates its instances one by one must leave the ``dpd`` instances out. We keep the derates in the models rather than write them without, because a setup or hold value is the difference of a data path and a clock path, and no derate of that value at the chip can stand in for derating the two paths apart.
 
 The read-back (``make views-check``, which ``make views`` runs last) fails on a missing or empty view, or on a model whose library name, recorded constraints, clock periods or nominal voltage and temperature do not match its file name, its mode's constraints and its corner's libraries. It also times one ``dpd_func_SS`` instance on a small chip that has its own 5% derate on cells, checks and wires. With ``dpd_derate.tcl`` the clock-to-output arc of ``tx_out_valid`` must come out at exactly 1.05 and 0.95 times its value in the model, and the setup and hold of ``tx_in_valid`` at exactly their values in the model. Without the file the chip's derate must move them, or the test proves nothing.
+
+Derivative dpd_taps3
+--------------------
+
+``dpd_taps3`` is the block at three taps per branch, built on the late kit, and can take the place of ``dpd`` in a chain whose amplifier needs the longer memory. Its ports, pin order, clocks, resets, modes and registers are those of ``dpd``, and the ID register reads three taps. Everything above holds for it but the figures in this section. ``make taps3-views`` writes its views into ``build/views/dpd_taps3``, with the same files as the block's, named ``dpd_taps3`` (``dpd_taps3.lef``, ``dpd_taps3_func_SS.lib`` and so on). Each model holds one cell, ``dpd_taps3``, and ``dpd_taps3_derate.tcl`` sets the same derates on ``dpd_taps3_*/dpd_taps3``.
+
+The die is 219.240 x 147.493 um, 10.7 um wider and 7.2 um taller than the block's. The pin groups, as placed in run taps3_route_03, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 10 36
+
+   * - pins
+     - count
+     - edge
+     - layer
+     - span along the edge
+   * - ``tx_in_data[31:0]``, ``tx_in_valid``
+     - 33
+     - west
+     - M4
+     - y 56.36 to 59.44
+   * - ``tx_out_data[31:0]``, ``tx_out_valid``
+     - 33
+     - east
+     - M4
+     - y 56.36 to 59.44
+   * - ``obs_in_data[31:0]``, ``obs_in_valid``
+     - 33
+     - south
+     - M5
+     - x 89.00 to 92.08
+   * - ``s_axi_*``, ``irq``, ``axi_clk``, ``axi_rst_n``
+     - 117
+     - north
+     - M5
+     - x 36.20 to 47.34
+   * - ``slot_strobe``, ``slot_set[4:0]``, ``slot_tx``, ``clk``, ``rst_n``
+     - 9
+     - north
+     - M5
+     - x 85.64 to 86.41
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
+     - north
+     - M5
+     - x 172.72 to 175.79
+   * - ``VDD``, ``VSS``
+     - 2
+     - top
+     - M9
+     - ten pin shapes each, over the whole block
+
+Insertion delays on the extracted layout of run taps3_route_03 (``make taps3-checks``, skew check), taken as for the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - clock
+     - corner
+     - registers: least, mean, largest (ps)
+     - SRAM clock pins: least, mean, largest (ps)
+   * - ``clk``
+     - SS
+     - 197.2, 210.9, 237.4
+     - 188.1, 234.7, 255.0
+   * - ``clk``
+     - TT
+     - 148.8, 160.4, 179.2
+     - 144.1, 178.2, 193.7
+   * - ``clk``
+     - FF
+     - 122.9, 133.4, 148.3
+     - 120.1, 147.6, 160.7
+   * - ``axi_clk``
+     - SS
+     - 215.6, 218.1, 219.6
+     - none
+   * - ``axi_clk``
+     - TT
+     - 153.9, 156.7, 157.8
+     - none
+   * - ``axi_clk``
+     - FF
+     - 119.1, 122.4, 123.4
+     - none
+
+The mean arrivals of the two clocks at their registers differ by 7.2 ps at SS, 3.7 ps at TT and 11.0 ps at FF. The resets are as for the block: ``axi_rst_n`` low for at least 10 cycles of ``axi_clk`` and ``rst_n`` for at least one ``clk`` edge, each with its clock running.
+
+Scan keeps sixteen chains. Chains 0 to 14 hold 574 or 575 flops each on ``clk`` (8,624 together) and chain 15 holds the 114 AXI flops on ``axi_clk``, 8,738 flops in all as the scan shift check counted them. A full load or unload takes 575 shift cycles, 2.88 us at 200 MHz.
+
+The derivative draws 73.4 mW at the workload, against the block's 67.4 mW. The sign-off of run taps3_route_03 fed each rail at its ten M9 pin shapes as for the block and found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - worst drop in the block
+     - average drop
+     - left for the chip grid
+   * - VDD
+     - 7.65 mV (1.09%)
+     - 1.67 mV
+     - 1.41%, 9.9 mV
+   * - VSS
+     - 7.54 mV (1.08%)
+     - 1.36 mV
+     - 1.42%, 10.0 mV
+
+The chip grid feeding a ``dpd_taps3`` may therefore drop at most 1.41% of the supply on VDD and 1.42% on VSS. A chip slot that may take either block is planned to the smaller of the two shares on each rail, which is the derivative's: 1.41% on VDD and 1.42% on VSS. The derivative keeps the block's grid pitches, because its drop still leaves the chip grid more than half of the 2.5%.

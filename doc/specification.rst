@@ -316,3 +316,22 @@ Late kit update
 ---------------
 
 After sign-off a kit update bans every fractional-drive logic cell and every SLVT flip-flop, and raises wire capacitance by 8% on M1 to M3 and by 5% on M4 to M7. A script applies both to a copy of the installed kit at build time, and an ECO applies them to the signed-off database with the outline, pins, macros and grid unchanged and at most 10% of instances changed. Synthesis and repair keep the banned cells to a small, counted share, and the base design keeps setup margin on wire-dominated paths for the added capacitance. :doc:`late_kit` describes the script, the ECO and what it cost.
+
+Derivative at three taps
+------------------------
+
+``dpd_taps3`` is the same RTL at ``TAPS`` = 3: 15 tap cells and 30 real multipliers, for transmit chains whose amplifiers need the longer memory. It is a second product beside ``dpd``, and the RTL's default stays at two taps. The top is a one-module wrapper, ``rtl/dpd_taps3.sv``, with the ports of ``dpd``, which instantiates ``dpd`` as ``u_dpd`` with ``TAPS`` = 3. Its design file ``design_taps3.json`` names the wrapper as top and gives the testbench the define ``DPD_TAPS3``, under which the bench instantiates the wrapper and requires the ID register to read three taps. Sign-off, the gate simulations and the equivalence checks therefore all see three taps under the derivative's own name.
+
+Ports, registers, clocks, modes and the cycle plan are the block's. The plan was drawn for 15 cells, so the adder tree over 15 products keeps its three stages and the error loop its 16 cycles, and the testbench measures the same forward latency at three taps as at two, 20 cycles. The loop's broadcast now reaches 15 cells and the adder tree gathers 50% more products, so the array is half as wide again and its wires are longer.
+
+The derivative comes after the late kit update and is built on it from synthesis on, with no ECO. Synthesis, placement estimates, the clock tree, routing and extraction all read the kit copy of ``make latekit``, so no banned cell is used at any stage.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative on the late kit gave 53,039 cells, 8,742 registers and 15,870 um² of cells and macros, with 15.2% LVT and 13.2% SLVT cells and no banned cell (run table, size by tap count). The outline follows the block's rule, sized once from that netlist. Its floorplan found 16,060 um² of cells and macros, counting the scan flops at the size of their plain twins, so 52% asks for 30,886 um², a core of 215.24 x 143.49 um, and with the 2 um margins a die of 219.240 x 147.493 um (32,336 um²). The core then snapped inward to 530 rows and 3,984 sites, 215.136 x 143.100 um (30,786 um², 52.2%) with its lower left corner at (2.052, 2.160) um. ``flow/config_taps3.mk`` fixes both boxes as numbers, and the layout check holds the floorplan to 52% within one point.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan scripts are the block's and find macros, units and pins by query, with the wrapper's instance name before each unit (``u_dpd.u_array``). Every choice of the block holds, scaled to the wider outline: the capture pairs on the south edge with 7 um channels, the store macros at the north centre around the ``u_store`` channel, the array in the centre band at 55%, ``u_basis`` west, ``u_combiner`` east, and every pin group on the block's edge in the block's order. The array's band now takes 172 of the core's 215 um, so ``u_basis`` and ``u_combiner`` sit mostly in the north corners beside the store macros, and the store channel carries 600 accumulator and coefficient bits instead of 400. The store channel is therefore 50 um wide instead of 35, and the global route keeps 10% of M6 in reserve instead of 15%, because M6 is the only horizontal layer over the macro rows (run taps3_route_02). The grid, the clock structure and scan are the block's: clock gates at the unit roots, the macro clock pins on the register tree, and 16 chains at 200 MHz with the AXI flops in a chain of their own.

@@ -46,6 +46,26 @@ rebuild_02  clean rebuild of the block and its  GDS           +22.0    0        
 
 Each run has a record beside this file.
 
+Derivative dpd_taps3
+--------------------
+
+Runs of the derivative at three taps, on the late kit from synthesis on, with
+the same columns. The trials at global route have their figures in the
+record of taps3_route_02.
+
+==============  ==================================  ============  =======  ====  =====  ========  ====  =========
+Run             Change                              Stage         WNS      TNS   Hold   Overflow  DRC   Area um2
+==============  ==================================  ============  =======  ====  =====  ========  ====  =========
+taps3_route_01  first layout, the block's settings  GDS           +23.5    0     +6.6   23        0     17,450
+                at the derivative's outline
+taps3_grt_02    store channel 45 um, 50 um, 45 um   global route  n/a      n/a   n/a    2, 2, 4   n/a   n/a
+                at 50% channel density (trials)
+taps3_route_02  store channel 50 um, 10% reserve    GDS           +18.7    0     +9.1   0         0     17,393
+                on M6
+taps3_route_03  repairs aim 15 ps above zero,       GDS           +34.0    0     +9.7   0         0     17,398
+                sign-off pass
+==============  ==================================  ============  =======  ====  =====  ========  ====  =========
+
 Size by tap count
 -----------------
 
@@ -63,3 +83,13 @@ TAPS  Cells   Registers  Area um2  LVT     SLVT    Barred cells  Placed
 3     52,869  8,708      15,847    16.5%   12.4%   0             62,341
 2     41,747  7,138      14,294    15.5%   9.5%    0             50,700
 ====  ======  =========  ========  ======  ======  ============  ======
+
+The derivative ``dpd_taps3`` is the first row's RTL, synthesized on the late
+kit under its own top. Its first synthesis (run taps3_route_01) and the placed
+DEF of taps3_route_03 give:
+
+=========  ======  =========  ========  ======  ======  ============  ======
+Top        Cells   Registers  Area um2  LVT     SLVT    Barred cells  Placed
+=========  ======  =========  ========  ======  ======  ============  ======
+dpd_taps3  53,039  8,742      15,870    15.2%   13.2%   0             63,608
+=========  ======  =========  ========  ======  ======  ============  ======

@@ -130,7 +130,7 @@ def main():
         box = db.DBox(x, y, x + width, y + height)
         if master.startswith("fakeram"):
             top.shapes(macro_layer).insert(box)
-            top.shapes(label_layer).insert(label(macro_label(name), box.center().x, box.center().y))
+            top.shapes(label_layer).insert(label(macro_label(name.removeprefix(arguments.prefix)), box.center().x, box.center().y))
             continue
         unit = name[len(arguments.prefix):].split(".", 1)[0] if name.startswith(arguments.prefix) else None
         if unit in unit_layers:

@@ -63,7 +63,7 @@ define stage_def
 	  ODB_FILE=$(CURDIR)/$(RESULTS)/$(1).odb DEF_FILE=$(CURDIR)/$(RESULTS)/$(1).def > /dev/null
 endef
 
-.PHONY: all synth floorplan place cts grt droute fill route check check-case equiv equiv-route equiv-eco image route-image unit-image \
+.PHONY: all synth floorplan place cts grt droute fill route check check-case equiv equiv-route image route-image unit-image \
         early signoff-timing signoff counts latekit-cost clean
 .DELETE_ON_ERROR:
 
@@ -161,11 +161,6 @@ equiv: $(PLACED_DEF)
 equiv-route: EQUIV_NETLIST = $(ROUTE_DIR)/$(DESIGN_TOP).v
 equiv-route: EQUIV_DIR = $(BUILD_DIR)/equivalence_route
 equiv-route: $(ROUTED_DEF)
-	$(prove_equivalence)
-
-equiv-eco: EQUIV_NETLIST = $(ECO_DIR)/dpd.v
-equiv-eco: EQUIV_DIR = $(BUILD_DIR)/equivalence_eco
-equiv-eco: $(ECO_DIR)/dpd.def
 	$(prove_equivalence)
 
 image: $(PLACE_DIR)/$(DESIGN_TOP).png

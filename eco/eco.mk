@@ -70,7 +70,13 @@ ECO_START_DEF ?= $(ROUTED_DEF)
 ECO_DEF ?= $(ECO_DIR)/dpd.def
 ECO_CHANGE_LIMIT_PCT = 10
 
-.PHONY: check-eco checks-eco paths-eco
+.PHONY: check-eco checks-eco paths-eco equiv-eco
+
+# The ECO's routed netlist against the RTL, by the proof of make equiv
+equiv-eco: EQUIV_NETLIST = $(ECO_DIR)/dpd.v
+equiv-eco: EQUIV_DIR = $(BUILD_DIR)/equivalence_eco
+equiv-eco: $(ECO_DIR)/dpd.def
+	$(prove_equivalence)
 
 check-eco:
 	$(call require,$(ECO_START_DEF),ECO BOUNDS)

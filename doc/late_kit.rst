@@ -95,3 +95,8 @@ The ECO is cheap because synthesis and repair never used a cell that the update 
      - 30,143 (68.6%): 30,073 fractional-drive logic cells, 70 SLVT flip-flops
 
 Without the bar the block would have been about 8% smaller in cells, but the update would then have banned 69% of its instances, far past the 10% that an ECO may change, so the late kit would have meant a new synthesis and layout instead of an ECO.
+
+The derivative
+--------------
+
+The derivative ``dpd_taps3`` came after the update and is built on the kit copy from synthesis on, so it has no ECO. Its synthesis reads the copy's libraries, LEFs and wire values, which hold no banned cell, and the layout steps and extraction read the same copy. Its first synthesis had no banned cell among its 53,039 cells, with 13.2% SLVT, and the routed layout of run taps3_route_03 has none among its 60,068 instances, with 7.9% SLVT (``make taps3-checks``, which holds it to zero banned cells). The update cost the derivative no margin that an ECO would have had to give back: its repairs saw the late wires from the start, and it closed at +34.0 ps of setup at SS.

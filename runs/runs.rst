@@ -42,6 +42,10 @@ rebuild_01  clean rebuild with the outline      GDS           +22.0    0        
             fixed, stopped at the own checks
 rebuild_02  clean rebuild of the block and its  GDS           +22.0    0          +9.8   0         0     15,579
             ECO, release run of release 1.0
+rebuild_03  release run of release 1.1, the     GDS           +22.0    0          +9.8   0         0     15,579
+            block, its ECO and the derivative;
+            a first attempt stopped at the
+            ECO's equivalence target
 ==========  ==================================  ============  =======  =========  =====  ========  ====  =========
 
 Each run has a record beside this file.
@@ -64,6 +68,8 @@ taps3_route_02  store channel 50 um, 10% reserve    GDS           +18.7    0    
                 on M6
 taps3_route_03  repairs aim 15 ps above zero,       GDS           +34.0    0     +9.7   0         0     17,398
                 sign-off pass
+rebuild_03      release run, the derivative         GDS           +34.0    0     +9.7   0         0     17,398
+                rebuilt from a clean checkout
 ==============  ==================================  ============  =======  ====  =====  ========  ====  =========
 
 Size by tap count

@@ -95,7 +95,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_CONFIG) flow/config.mk
 # timing repair on the legal placement
 place: $(PLACED_DEF)
 
-$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/detail_place_prepare.tcl \
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/detail_place_prepare.tcl flow/spare_cells.tcl \
                                          flow/repair_place.tcl
 	$(ORFS) do-place do-3_6_place_repair_timing
 
@@ -230,6 +230,8 @@ include scripts/checks.mk
 
 # Late kit update and ECO, hand-off views
 include eco/eco.mk
+include eco/v2.mk
+include eco/meco.mk
 include flow/views.mk
 
 # A level built on the late kit from synthesis on reads the kit copy at every

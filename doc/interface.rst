@@ -298,3 +298,54 @@ Ordering
      - one request is kept pending, and it runs after the current run at the next chance
    * - event and its W1C clear in one cycle
      - the event wins, the bit stays set
+
+Version 2
+---------
+
+Version 2 of the interface adds a count of the output samples that left clipped, so that software can see how often the output saturates. Ports, the other registers, the rate of one sample every two cycles, the latency of 20 cycles and adaptation are those of version 1, and ``ID`` tells the two apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 10 52
+
+   * - offset
+     - name
+     - access
+     - domain
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - core
+     - [31:16] 0x4450, [15:8] version 0x02, [7:0] taps per branch (``TAPS``)
+   * - 0x0004
+     - ``CONTROL``
+     - WO
+     - core
+     - [0] ``CAPTURE_START``, [1] ``ADAPT_START``, [2] ``CLIP_CLEAR``. Writing 1 starts the action or clears ``CLIP_COUNT``, writing 0 does nothing. Reads as 0
+   * - 0x0020
+     - ``CLIP_COUNT``
+     - RO
+     - core
+     - [7:0] output samples that left clipped since the last ``CLIP_CLEAR`` or core reset, held at 255. [31:8] read 0
+
+A sample counts as clipped when the combiner's saturation acted on its I or Q part, that is when rnd(S, 8) + lo lies outside -32,768 to 32,767 (see the specification, section Filter and output). An output that lands exactly on 32,767 or -32,768 without saturation is not counted. For example, with gain 1 at tap 0 of branch x, an input I of 32,767 gives 32,752 + lo, so an offset of 15 puts the output exactly on full scale and is not counted, while an offset of 16 is counted. Samples replayed through the combiner in adaptation never leave on ``tx_out_data`` and are never counted, however large their error.
+
+A sample is counted at the ``clk`` edge at which it is loaded into ``tx_out_data``, the edge at which ``tx_out_valid`` rises for it. The largest lag between a sample leaving and the count showing it is therefore zero cycles. A read of ``CLIP_COUNT`` returns the count at the edge where the core executes it, which lies between the read's address handshake and its response. So a read whose address is accepted at that edge or later includes the sample, and a read answered before it does not. At full rate, 255 clipped samples take 510 cycles.
+
+``CLIP_CLEAR`` acts at the edge where the core executes the write and may come with the other bits of ``CONTROL``. A ``CONTROL`` write that ends with SLVERR changes nothing, so its ``CLIP_CLEAR`` does not clear either. A write to ``CLIP_COUNT`` ends with SLVERR, as for ``ID`` and ``STATUS``, and address 0x0020 is no longer free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests that meet
+     - outcome
+   * - clipped sample and ``CLIP_CLEAR`` at the same ``clk`` edge
+     - the clear wins. The count becomes 0 and that sample is not counted. Samples from the next edge on are counted
+   * - clipped samples and a core reset
+     - the reset clears the count, and the samples in flight at the reset never leave, so none of them is counted. The count reads 0 after the reset until the first clipped sample that leaves after it
+   * - clipped samples and an AXI reset alone
+     - the count is kept, and samples that leave during the AXI reset are counted. The first read after the reset returns them
+   * - ``CLIP_CLEAR`` in a ``CONTROL`` write that ends with SLVERR (byte strobes other than 4'hF, ``CAPTURE_START`` while ``ADAPT_BUSY``, a core reset)
+     - nothing changes, the count is kept

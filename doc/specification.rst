@@ -335,3 +335,31 @@ Floorplan
 ~~~~~~~~~
 
 The floorplan scripts are the block's and find macros, units and pins by query, with the wrapper's instance name before each unit (``u_dpd.u_array``). Every choice of the block holds, scaled to the wider outline: the capture pairs on the south edge with 7 um channels, the store macros at the north centre around the ``u_store`` channel, the array in the centre band at 55%, ``u_basis`` west, ``u_combiner`` east, and every pin group on the block's edge in the block's order. The array's band now takes 172 of the core's 215 um, so ``u_basis`` and ``u_combiner`` sit mostly in the north corners beside the store macros, and the store channel carries 600 accumulator and coefficient bits instead of 400. The store channel is therefore 50 um wide instead of 35, and the global route keeps 10% of M6 in reserve instead of 15%, because M6 is the only horizontal layer over the macro rows (run taps3_route_02). The grid, the clock structure and scan are the block's: clock gates at the unit roots, the macro clock pins on the register tree, and 16 chains at 200 MHz with the AXI flops in a chain of their own.
+
+Interface version 2
+-------------------
+
+Version 2 of the interface adds the clip counter: the register ``CLIP_COUNT`` at 0x0020, which counts the output samples that left clipped, and the bit ``CONTROL.CLIP_CLEAR``, which clears it. ``ID`` reads version 0x02. The count, its timing and its clear are given in :doc:`interface`, section Version 2. Ports, the other registers, the arithmetic, the rate of one sample every two cycles, the latency of 20 cycles and adaptation do not change.
+
+The combiner flags a transmit sample whose I or Q lies outside 16 bits before the saturation. The flag is one register on the ungated clock, high only in the cycle before the sample is loaded into the output register, and a replayed sample or a core reset, however short, keeps it low. ``u_regs`` counts the flags in an 8-bit counter that holds at 255, and a clear in the same cycle as a flag wins over it. An access executes in the cycle after the one that captures its request, so ``u_regs`` decodes the three kinds of access that version 2 adds (any access to ``ID``, a read of ``CLIP_COUNT`` and a ``CONTROL`` write with ``CLIP_CLEAR`` set) from the request a cycle early, each into a register that is high exactly in the executing cycle. The new terms of the response are one XOR each on the version 1 value: version 1 leaves 0 in the count bits and in bit 9 of ``ID``, and 1 in bit 8 of ``ID`` and in the error of an access to 0x0020. That is twelve flops, the flag, the count and the three access registers, with their gates, added to ``dpd_combiner`` and ``dpd_registers`` and wired through ``dpd``. The version 1 logic is kept as it is, and the change reads only its registers and the input of each response flop, so that it can be made from spare cells.
+
+We take version 2 as a metal-only change on the spare cells of release 1.2's bases, the block after its late kit update and the derivative. The base cells, fill, pins, outline and clock tree stay as signed off, the new logic is drawn from spare cells and wired on the lower metals, and the grid's top layers are held. Its sign-off configurations are ``signoff/dpd_meco.toml`` and ``signoff/dpd_taps3_meco.toml``, with the design files ``design_meco.json`` and ``design_taps3_meco.json``.
+
+The released RTL in ``rtl/`` and the testbench in ``tb/`` stay at version 1. Version 2 is kept as patches in ``eco/v2/``, one for each file it changes, and ``make v2`` applies them to a copy in ``build/v2/``: every ``rtl/*.sv``, the model and the testbench, and the new file of version 2 tests ``tb/dpd_tb_v2.svh``. A hunk whose context no longer matches stops the build. The testbench of version 2 runs every version 1 test with ID version 0x02 expected, checks every read of ``CLIP_COUNT`` against the model's count of clipped outputs, and ends every run with such a read. It adds its own tests to five of the twelve runs with ``+v2test=NAME``, because the sign-off takes at most twelve runs of a bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - version 2 test
+   * - ``+test=registers +seed=2 +v2test=clip_count``
+     - I alone, Q alone and both clipped, outputs exactly on full scale, the hold at 255, clears in mid-traffic and at the edge of a clipped sample, writes that must not clear
+   * - ``+test=resets +seed=4 +v2test=clip_resets``
+     - a core reset and an AXI reset in mid-traffic, each with an access in the first cycle after it
+   * - ``+test=idle_reset +seed=5 +v2test=clip_short_reset``
+     - a core reset of one cycle at four phases of a clipped stream, after which the count must read 0
+   * - ``+test=saturation +seed=8 +v2test=clip_adapt``
+     - runs whose replayed errors lie far outside 16 bits, a refused ``CLIP_CLEAR`` during a run, a run abandoned with clipped samples behind its strobe
+   * - ``+test=random +seed=11 +v2test=clip_random``
+     - random traffic with reads and clears at random times, resets of either domain and runs

@@ -76,6 +76,16 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_prepare.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 
+# Spare cells
+# About 2% of the standard-cell area in groups on a grid, placed after global
+# placement with the legalizer left to find their sites. Eight spare flops
+# hang on axi_clk in the AXI corner, the rest on clk.
+export SPARE_CELLS_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_PREFIX = spare
+export SPARE_AREA_PCT = 2
+export SPARE_AXI_FLOPS = 8
+export SPARE_KEEP_OUT = 2
+
 # Corners from the clock tree on
 # The root Makefile runs these stages with CORNERS = slow fast, so that hold is
 # repaired at FF as well. The macros have one view, which serves both corners.

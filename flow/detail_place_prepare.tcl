@@ -83,3 +83,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 puts "Cells outside the placement regions, moved to their nets: [llength $free]"
+
+# Spare cells, after the regions are gone and before legalization
+source $::env(SPARE_CELLS_TCL)

@@ -7,7 +7,9 @@ TAPS3_BUILD_DIR = $(BUILD_DIR)/dpd_taps3
 TAPS3_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=design_taps3.json DESIGN_TOP=dpd_taps3 \
   FLOW_CONFIG=flow/config_taps3.mk SIGNOFF_CONFIG=signoff/dpd_taps3.toml KIT=late \
   BUILD_DIR=$(TAPS3_BUILD_DIR) LATEKIT_DIR=$(LATEKIT_DIR) VIEWS_DIR=$(BUILD_DIR)/views/dpd_taps3 \
-  UNIT_PREFIX=u_dpd. BANNED_LIMIT_PCT=0
+  UNIT_PREFIX=u_dpd. BANNED_LIMIT_PCT=0 \
+  MECO_START_RESULTS=$(TAPS3_BUILD_DIR)/flow/results/asap7/dpd_taps3/base MECO_DIR=$(BUILD_DIR)/dpd_taps3_meco \
+  MECO_DESIGN_JSON=design_taps3_meco.json MECO_SIGNOFF_CONFIG=signoff/dpd_taps3_meco.toml
 
 .PHONY: signoff-taps3
 

@@ -6,19 +6,19 @@ dpd,bench_idle_end_ns,21971.7
 dpd,bench_idle_start_ns,20163.7
 dpd,bench_tx_cycles_per_sample,2
 dpd,bench_tx_latency_cycles,20
-dpd,cell_area_um2,6726.77
+dpd,cell_area_um2,6843.21
 dpd,core_area_um2,27820.7
 dpd,die_area_um2,29261.4
 dpd,excepted_endpoints,8
 dpd,exceptions,6
-dpd,hold_slack_ns,0.009814
+dpd,hold_slack_ns,0.009601
 dpd,max_delays_ns,0.904
 dpd,period_ns,0.904224
-dpd,power_mw,67.4263
-dpd,setup_slack_ns,0.022028
+dpd,power_mw,67.5839
+dpd,setup_slack_ns,0.024868
 dpd,synth_cells,41826
-dpd,timed_endpoints,31114
-dpd,wire_length_um,446232
+dpd,timed_endpoints,31322
+dpd,wire_length_um,447910
 dpd_eco,bench_adapt_cycles_per_sample,4
 dpd_eco,bench_full_load_end_ns,4828.3
 dpd_eco,bench_full_load_start_ns,2680.4
@@ -26,19 +26,19 @@ dpd_eco,bench_idle_end_ns,21971.7
 dpd_eco,bench_idle_start_ns,20163.7
 dpd_eco,bench_tx_cycles_per_sample,2
 dpd_eco,bench_tx_latency_cycles,20
-dpd_eco,cell_area_um2,6727.08
+dpd_eco,cell_area_um2,6843.2
 dpd_eco,core_area_um2,27820.7
 dpd_eco,die_area_um2,29261.4
 dpd_eco,excepted_endpoints,8
 dpd_eco,exceptions,6
-dpd_eco,hold_slack_ns,0.009863
+dpd_eco,hold_slack_ns,0.009754
 dpd_eco,max_delays_ns,0.904
 dpd_eco,period_ns,0.904224
-dpd_eco,power_mw,67.5871
-dpd_eco,setup_slack_ns,0.022624
+dpd_eco,power_mw,67.7438
+dpd_eco,setup_slack_ns,0.022125
 dpd_eco,synth_cells,41826
-dpd_eco,timed_endpoints,31114
-dpd_eco,wire_length_um,446235
+dpd_eco,timed_endpoints,31322
+dpd_eco,wire_length_um,447911
 dpd_taps3,bench_adapt_cycles_per_sample,4
 dpd_taps3,bench_full_load_end_ns,4828.3
 dpd_taps3,bench_full_load_start_ns,2680.4

@@ -23,6 +23,8 @@ UNITS = [
 ]
 OTHER_COLOUR = "#7f7f7f"
 MACRO_COLOUR = "#c8c8c8"
+SPARE_COLOUR = "#ffffff"
+USED_SPARE_COLOUR = "#ff00ff"
 
 PIN_GROUPS = [
     ("tx_in", r"^tx_in_", "#2ca02c"),
@@ -93,6 +95,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", default="dpd", help="the layout's cell name")
     parser.add_argument("--prefix", default="", help="instance path before the units, as u_dpd.")
+    parser.add_argument("--spares", default="", help="name prefix of the spare cells, drawn enlarged")
+    parser.add_argument("--used", help="file naming the spare cells that a change took, one a line")
     parser.add_argument("--width", type=int, default=900)
     arguments = parser.parse_args()
 
@@ -107,12 +111,19 @@ def main():
     other_layer = layout.layer(3, 0)
     unit_layers = {unit: layout.layer(10 + index, 0) for index, (unit, _) in enumerate(UNITS)}
     pin_layers = {group: layout.layer(30 + index, 0) for index, (group, _, _) in enumerate(PIN_GROUPS)}
+    spare_layer = layout.layer(40, 0)
+    used_layer = layout.layer(41, 0)
     label_layer = layout.layer(50, 0)
     pin_label_layer = layout.layer(51, 0)
     unit_label_layer = layout.layer(52, 0)
 
     top.shapes(outline).insert(db.DBox(*die))
 
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as handle:
+            used = {line.strip() for line in handle if line.strip()}
+    spares = 0
     counts = {unit: 0 for unit, _ in UNITS}
     centres = {unit: [0.0, 0.0] for unit, _ in UNITS}
     for statement in components:
@@ -133,13 +144,23 @@ def main():
             top.shapes(label_layer).insert(label(macro_label(name.removeprefix(arguments.prefix)), box.center().x, box.center().y))
             continue
         unit = name[len(arguments.prefix):].split(".", 1)[0] if name.startswith(arguments.prefix) else None
-        if unit in unit_layers:
+        if arguments.spares and name.startswith(arguments.spares):
+            # Spares are drawn a micron wider on each side, or they would not show at this scale
+            top.shapes(used_layer if name in used else spare_layer).insert(box.enlarged(0.6, 0.6))
+            spares += 1
+            used.discard(name)
+        elif unit in unit_layers:
             top.shapes(unit_layers[unit]).insert(box)
             counts[unit] += 1
             centres[unit][0] += box.center().x
             centres[unit][1] += box.center().y
         else:
             top.shapes(other_layer).insert(box)
+
+    if arguments.spares and not spares:
+        sys.exit(f"no cell named {arguments.spares}* in {arguments.def_file}")
+    if used:
+        sys.exit(f"{len(used)} used spare cells are not in {arguments.def_file}, such as {sorted(used)[0]}")
 
     # Pins, drawn larger than they are so that the groups can be seen
     mark = 1.5
@@ -195,6 +216,8 @@ def main():
     show(other_layer, OTHER_COLOUR)
     for unit, colour in UNITS:
         show(unit_layers[unit], colour)
+    show(spare_layer, SPARE_COLOUR)
+    show(used_layer, USED_SPARE_COLOUR)
     show(macro_layer, MACRO_COLOUR, frame="#ffffff")
     for group, _, colour in PIN_GROUPS:
         show(pin_layers[group], colour)
@@ -205,7 +228,8 @@ def main():
     view.zoom_box(db.DBox(die[0] - 8, die[1] - 8, die[2] + 8, die[3] + 12))
     height = int(arguments.width * (die[3] - die[1] + 20) / (die[2] - die[0] + 16))
     view.save_image(arguments.out, arguments.width, height)
-    print(f"picture {arguments.out}: " + ", ".join(f"{unit} {count}" for unit, count in counts.items()))
+    print(f"picture {arguments.out}: " + ", ".join(f"{unit} {count}" for unit, count in counts.items())
+          + (f", spares {spares}" if arguments.spares else ""))
 
 
 if __name__ == "__main__":

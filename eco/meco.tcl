@@ -1,0 +1,542 @@
+# Metal-only ECO, first step: the patch bound to free spare cells and wired
+# into the netlist, with the wiring of every changed net taken off
+
+# A hand-written case comes as a DEF, the flow's database otherwise
+if {[info exists ::env(MECO_START_DEF)]} {
+  foreach lef $::env(MECO_LEF_FILES) {
+    read_lef $lef
+  }
+  read_def $::env(MECO_START_DEF)
+} else {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 6_meco_start.odb 6_meco_start.sdc
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set prefix $::env(MECO_UNIT_PREFIX)
+set spare_prefix $::env(SPARE_PREFIX)
+set reach [expr {$::env(MECO_REACH_UM) * $dbu}]
+
+# Patch
+namespace eval patch {
+  variable nets {}
+  variable cuts {}
+  variable gates {}
+  proc net {name register pin} {
+    variable nets
+    lappend nets [list $name $register $pin]
+  }
+  proc cut {old register pin new} {
+    variable cuts
+    lappend cuts [list $old $register $pin $new]
+  }
+  proc gate {kind out args} {
+    variable gates
+    lappend gates [list $out $kind $out $args]
+  }
+  proc flop {name d qn} {
+    variable gates
+    lappend gates [list $name flop $qn [list $d]]
+  }
+  proc near {name register} {
+    variable hints
+    lappend hints [list $name $register]
+  }
+  proc tap {net register} {
+    variable taps
+    lappend taps [list $net $register]
+  }
+  variable hints {}
+  variable taps {}
+}
+namespace eval patch [list source $::env(MECO_PATCH)]
+set gates $patch::gates
+puts "Patch: [llength $gates] cells, [llength $patch::nets] existing nets, [llength $patch::cuts] pins moved"
+
+# Registers of the base, by the name that synthesis kept
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(.*?)\$_[A-Z_]+_$} $name -> base]} {
+    dict set registers $base $inst
+  } else {
+    dict set registers $name $inst
+  }
+}
+
+proc register {name} {
+  set full "$::prefix$name"
+  if {![dict exists $::registers $full]} {
+    error "the patch names $full, which is not in the base"
+  }
+  return [dict get $::registers $full]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# Nets of the patch: existing ones with the place of their register, new ones
+# placed by the cells on them
+set net_of [dict create]
+set anchor [dict create]
+foreach entry $patch::nets {
+  lassign $entry name reg pin
+  set inst [register $reg]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "$reg/$pin has no net in the base"
+  }
+  dict set net_of $name [$iterm getNet]
+  dict set anchor $name [centre $inst]
+}
+set moved {}
+foreach entry $patch::cuts {
+  lassign $entry old reg pin new
+  set inst [register $reg]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "$reg/$pin has no net in the base"
+  }
+  dict set net_of $old [$iterm getNet]
+  dict set anchor $old [centre $inst]
+  dict set anchor $new [centre $inst]
+  lappend moved [list $iterm $new]
+}
+set driven [dict create]
+foreach gate $gates {
+  lassign $gate name kind out inputs
+  if {[dict exists $driven $out] || [dict exists $net_of $out]} {
+    error "net $out of the patch has two drivers"
+  }
+  dict set driven $out 1
+}
+
+# Wanted places: each cell at the mean of the cells and registers it connects
+# to, relaxed a few times so that chains of new cells settle between their
+# ends. A register counts three times, so that the cells at its pins stay
+# beside it.
+set users [dict create]
+foreach gate $gates {
+  lassign $gate name kind out inputs
+  foreach net [concat [list $out] $inputs] {
+    if {$net in {0 1}} continue
+    dict lappend users $net $name
+  }
+}
+set place [dict create]
+foreach gate $gates {
+  dict set place [lindex $gate 0] {0.0 0.0}
+}
+# A hint holds a cell at a register, where a spare gate would otherwise drive
+# a long wire
+foreach hint $patch::hints {
+  lassign $hint name reg
+  dict set place $name [centre [register $reg]]
+}
+set bound [dict create]
+foreach hint $patch::hints {
+  dict set bound [lindex $hint 0] 1
+}
+proc relax {{passes 30}} {
+  upvar #0 gates gates anchor anchor users users place place bound bound
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach gate $gates {
+      lassign $gate name kind out inputs
+      if {[dict exists $bound $name]} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach net [concat [list $out] $inputs] {
+        if {$net in {0 1}} continue
+        if {[dict exists $anchor $net]} {
+          lassign [dict get $anchor $net] x y
+          set sum_x [expr {$sum_x + 3 * $x}]
+          set sum_y [expr {$sum_y + 3 * $y}]
+          incr count 3
+        }
+        foreach other [dict get $users $net] {
+          if {$other eq $name} continue
+          lassign [dict get $place $other] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+      if {$count == 0} {
+        error "cell $name of the patch connects to nothing"
+      }
+      dict set place $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+relax
+
+# Copies of existing nets
+# A register's output often reaches the patch's corner through buffers, or
+# runs on the upper layers to far loads. A copy behind buffers and an even
+# number of inverters carries the same value, so each existing net is taken
+# from a copy without wiring above the ECO's top layer and with at most 12
+# pins, the one that comes nearest the cells that read it, since the whole net
+# is routed again. Only where there is none does the upper wiring change.
+set top_level [[[ord::get_db_tech] findLayer $::env(MECO_TOP_LAYER)] getRoutingLevel]
+
+proc upper_wiring {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layer [expr {$via ne "NULL" ? [$via getTopLayer] : [[$shape getVia] getTopLayer]}]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getRoutingLevel] > $::top_level} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc copies {net inverted} {
+  set found [list [list $net $inverted]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "${::spare_prefix}_*" [$inst getName]] || ![regexp {^(BUF|INV|HB)} $master]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lappend found {*}[copies [$output getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+  }
+  return $found
+}
+
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+# Three rounds, since the cells move toward the copies that they take
+set roots $net_of
+for {set round 0} {$round < 3} {incr round} {
+  foreach entry $patch::nets {
+    set name [lindex $entry 0]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach other [dict get $users $name] {
+      lassign [dict get $place $other] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    set want_x [expr {$sum_x / $count}]
+    set want_y [expr {$sum_y / $count}]
+    set tapped [lsearch -index 0 -inline $patch::taps $name]
+    if {$tapped ne ""} {
+      lassign [centre [register [lindex $tapped 1]]] want_x want_y
+    }
+    set best ""
+    foreach copy [copies [dict get $roots $name] 0] {
+      lassign $copy net inverted
+      set pins [$net getITerms]
+      set upper [upper_wiring $net]
+      set distance ""
+      foreach iterm $pins {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set pin_place [centre [$iterm getInst]]
+        lassign $pin_place x y
+        set reach_pin [expr {hypot($x - $want_x, $y - $want_y)}]
+        if {$distance eq "" || $reach_pin < $distance} {
+          set distance $reach_pin
+          set nearest $pin_place
+        }
+      }
+      set cost [expr {$distance + 2.0 * $dbu * [llength $pins] + ($upper ? 40.0 * $dbu : 0) + ([llength $pins] > 12 ? 1e9 : 0)
+                      + ($inverted ? 15.0 * $dbu : 0)}]
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $net $cost $upper $nearest $inverted]
+      }
+    }
+    lassign $best net cost upper nearest inverted
+    if {$round < 2} {
+    } elseif {$upper} {
+      puts "Net $name: taken from [$net getName], which runs above $::env(MECO_TOP_LAYER), so its upper wiring changes"
+    } elseif {$inverted} {
+      puts "Net $name: taken from [$net getName], an inverted copy, through a spare inverter"
+    } elseif {$net ne [dict get $roots $name]} {
+      puts "Net $name: taken from [$net getName], a copy behind buffers"
+    }
+    if {$inverted && $round == 2} {
+      # The inverter joins the patch as a cell of its own, fed from the copy
+      # and held at the pin where the copy is tapped, so that the copy's own
+      # driver sees a short branch
+      dict set net_of ${name}_copy $net
+      dict set anchor ${name}_copy $nearest
+      dict unset net_of $name
+      dict unset anchor $name
+      lappend gates [list ${name}_copy_inverter inv $name [list ${name}_copy]]
+      dict lappend users $name ${name}_copy_inverter
+      dict lappend users ${name}_copy ${name}_copy_inverter
+      dict set place ${name}_copy_inverter $nearest
+      dict set bound ${name}_copy_inverter 1
+      continue
+    }
+    dict set net_of $name $net
+    dict set anchor $name $nearest
+  }
+  relax
+}
+
+# Free spares
+# A spare is free while every input sits on its group's tie net. Each kind of
+# the patch may take a spare of its own kind, or one of the listed kinds with
+# ties in the unused places.
+proc spare_kind {master} {
+  foreach {pattern kind} {SDFH* flop NAND2* nand2 NOR2* nor2 XOR2* xor2 XNOR2* xnor2 AOI22* aoi22
+                          OAI22* oai22 INV* inv BUF* buf} {
+    if {[string match $pattern $master]} {
+      return $kind
+    }
+  }
+  return ""
+}
+
+set free [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "${spare_prefix}_*" $name]} continue
+  set kind [spare_kind [[$inst getMaster] getName]]
+  if {$kind eq ""} continue
+  set unused 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {$kind eq "flop" && [[$iterm getMTerm] getName] ne "D"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match "${spare_prefix}_*_tielo_*" [$net getName]]} {
+      set unused 0
+    }
+  }
+  if {$unused} {
+    dict lappend free $kind $inst
+  }
+}
+puts "Free spares: [join [lmap kind [lsort [dict keys $free]] {format "%s %d" $kind [llength [dict get $free $kind]]}] {, }]"
+
+# Pins of each kind, and the kinds that may stand in, with their ties
+set pins {
+  nand2 {A B} nor2 {A B} xor2 {A B} xnor2 {A B} aoi22 {A1 A2 B1 B2} oai22 {A1 A2 B1 B2}
+  inv {A} buf {A} flop {D}
+}
+set stand_ins {
+  nor2 {aoi22 {0 1 1 1}}
+  nand2 {oai22 {0 0 1 0}}
+  inv {nand2 {0 1} nor2 {0 0}}
+}
+
+# Binding
+# The cell with the most ties to registers and to cells already bound goes
+# next, and the rest settle again around it, so that a chain of cells takes
+# spares close to each other.
+proc ties {gate} {
+  lassign $gate name kind out inputs
+  set count 0
+  foreach net [concat [list $out] $inputs] {
+    if {$net in {0 1}} continue
+    if {[dict exists $::anchor $net]} {
+      incr count 2
+    }
+    foreach other [dict get $::users $net] {
+      if {$other ne $name && [dict exists $::bound $other]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+set binding [dict create]
+set refused {}
+set waiting $gates
+while {[llength $waiting] > 0} {
+  set gate [lindex [lsort -integer -decreasing -stride 2 -index 0 [concat {*}[lmap gate $waiting {list [ties $gate] $gate}]]] 1]
+  set waiting [lsearch -all -inline -not -exact $waiting $gate]
+  lassign $gate name kind out inputs
+  lassign [dict get $place $name] x y
+
+  # A flop and the gate at its input sit together, in one group if they can
+  set partner ""
+  if {$kind eq "flop"} {
+    set partner [lsearch -inline -index 2 $gates [lindex $inputs 0]]
+  } elseif {[llength [dict get $users $out]] == 2} {
+    foreach other [dict get $users $out] {
+      set candidate_gate [lsearch -inline -index 0 $gates $other]
+      if {$other ne $name && [lindex $candidate_gate 1] eq "flop"} {
+        set partner $candidate_gate
+      }
+    }
+  }
+  if {$partner ne "" && [dict exists $bound [lindex $partner 0]]} {
+    lassign [dict get $place [lindex $partner 0]] x y
+  }
+  set choices [list $kind [lrange $inputs 0 end]]
+  if {[dict exists $stand_ins $kind]} {
+    foreach {other ties} [dict get $stand_ins $kind] {
+      set mapped {}
+      set next 0
+      foreach tie $ties {
+        if {$tie eq "0" || $tie eq "1"} {
+          lappend mapped $tie
+        } else {
+          lappend mapped [lindex $inputs $next]
+          incr next
+        }
+      }
+      lappend choices $other $mapped
+    }
+  }
+  set best ""
+  foreach {candidate mapped} $choices {
+    if {![dict exists $free $candidate]} continue
+    foreach inst [dict get $free $candidate] {
+      lassign [centre $inst] sx sy
+      set distance [expr {hypot($sx - $x, $sy - $y)}]
+      if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 2])} {
+        set best [list $inst $candidate $distance $mapped]
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    lappend refused [format "%s (%s) at (%.1f, %.1f) um" $name $kind [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    continue
+  }
+  lassign $best inst candidate distance mapped
+  dict set binding $name [list $inst $candidate $mapped $distance]
+  dict set free $candidate [lsearch -all -inline -not -exact [dict get $free $candidate] $inst]
+  dict set place $name [centre $inst]
+  dict set bound $name 1
+  relax 4
+}
+if {[llength $refused] > 0} {
+  puts "Patch refused: no free spare within $::env(MECO_REACH_UM) um for [llength $refused] cells:"
+  foreach line $refused {
+    puts "  $line"
+  }
+  error "the patch needs spare types that have none left within reach"
+}
+
+# Wiring of the netlist
+set changed [dict create]
+proc patch_net {name} {
+  if {[dict exists $::net_of $name]} {
+    return [dict get $::net_of $name]
+  }
+  set net [odb::dbNet_create $::block "meco_$name"]
+  dict set ::net_of $name $net
+  return $net
+}
+
+proc tie_net {inst value} {
+  regexp {^(.*_\d+)_[a-z0-9]+_\d+$} [$inst getName] -> group
+  set kind [expr {$value ? "tiehi" : "tielo"}]
+  set tie [$::block findInst ${group}_${kind}_0]
+  if {$tie eq "NULL"} {
+    error "no $kind cell in the group of [$inst getName]"
+  }
+  set iterm [$tie findITerm [expr {$value ? "H" : "L"}]]
+  if {[$iterm getNet] eq "NULL"} {
+    $tie setDoNotTouch 0
+    $iterm connect [odb::dbNet_create $::block "[$tie getName]_high"]
+    $tie setDoNotTouch 1
+  }
+  return [$iterm getNet]
+}
+
+# Flops first, whose outputs are the scan links that already exist
+foreach gate $gates {
+  lassign $gate name kind out inputs
+  if {$kind ne "flop"} continue
+  set inst [lindex [dict get $binding $name] 0]
+  dict set net_of $out [[$inst findITerm QN] getNet]
+}
+
+set used {}
+foreach gate $gates {
+  lassign $gate name kind out inputs
+  lassign [dict get $binding $name] inst candidate mapped
+  $inst setDoNotTouch 0
+  set pin_names [dict get $pins $candidate]
+  foreach pin $pin_names net_name $mapped {
+    set iterm [$inst findITerm $pin]
+    dict set changed [[$iterm getNet] getName] 1
+    $iterm disconnect
+    if {$net_name in {0 1}} {
+      set net [tie_net $inst $net_name]
+    } else {
+      set net [patch_net $net_name]
+    }
+    $iterm connect $net
+    dict set changed [$net getName] 1
+  }
+  if {$candidate ne "flop"} {
+    set net [patch_net $out]
+    [$inst findITerm Y] connect $net
+    dict set changed [$net getName] 1
+  } else {
+    dict set changed [[[$inst findITerm QN] getNet] getName] 1
+  }
+  lappend used [list [$inst getName] $name $kind $candidate [format %.1f [expr {[lindex [dict get $binding $name] 3] / $dbu}]]]
+}
+foreach entry $moved {
+  lassign $entry iterm new
+  dict set changed [[$iterm getNet] getName] 1
+  $iterm disconnect
+  set net [patch_net $new]
+  $iterm connect $net
+  dict set changed [$net getName] 1
+}
+
+# Changed nets lose their wiring, to be routed again on the lower layers
+set unrouted 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+
+# Records
+set handle [open $::env(RESULTS_DIR)/meco_changed_nets.txt w]
+puts $handle [join [lsort [dict keys $changed]] "\n"]
+close $handle
+set handle [open $::env(RESULTS_DIR)/meco_used_spares.txt w]
+puts $handle "# spare\tpatch cell\tkind\tspare kind\tdistance um"
+foreach entry [lsort -index 0 $used] {
+  puts $handle [join $entry "\t"]
+}
+close $handle
+
+set kinds [dict create]
+foreach entry $used {
+  dict incr kinds [lindex $entry 3]
+}
+puts "Spares used: [join [lmap kind [lsort [dict keys $kinds]] {format "%s %d" $kind [dict get $kinds $kind]}] {, }]"
+puts "Spares left: [join [lmap kind [lsort [dict keys $free]] {format "%s %d" $kind [llength [dict get $free $kind]]}] {, }]"
+puts "Nets changed: [dict size $changed], of them $unrouted unrouted"
+write_def $::env(RESULTS_DIR)/meco_patched.def

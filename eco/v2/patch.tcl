@@ -1,0 +1,196 @@
+# Interface version 2 at gate level, on the base's existing nets
+#
+# net NAME REGISTER PIN      the net on a pin of a register that synthesis kept
+# cut OLD REGISTER PIN NEW   the pin's net is OLD, and the pin moves to NEW
+# gate KIND OUT IN ...       inputs in the cell's pin order, 0 and 1 for ties
+# flop NAME D QN             a spare scan flop; QN is its output net
+# near CELL REGISTER         the cell takes a spare beside the register
+# tap NET REGISTER           the net is taken from its copy nearest the register
+#
+# Every kept register drives its net from QN, so the names ending in n are
+# the registers' complements.
+
+# Combiner: clip flag of the sample in total_real and total_imag
+foreach bit {15 16 17 18 19 20 21 22} {
+  net rn$bit u_combiner.total_real\[$bit\] QN
+  net in$bit u_combiner.total_imag\[$bit\] QN
+}
+net valid_n u_combiner.total_valid QN
+net replay_n u_combiner.total_replay QN
+net combiner_running_n u_core_reset_tree.reset_out\[2\] QN
+
+gate xor2 real_diff1 rn15 rn16
+gate xor2 real_diff2 rn16 rn17
+gate xor2 real_diff3 rn17 rn18
+gate xor2 real_diff4 rn18 rn19
+gate xor2 real_diff5 rn19 rn20
+gate xor2 real_diff6 rn20 rn21
+gate xor2 real_diff7 rn21 rn22
+gate nor2 real_same1 real_diff1 real_diff2
+gate nor2 real_same2 real_diff3 real_diff4
+gate nor2 real_same3 real_diff5 real_diff6
+gate inv real_same4 real_diff7
+gate nand2 real_low_clip real_same1 real_same2
+gate nand2 real_high_clip real_same3 real_same4
+gate nor2 real_fits real_low_clip real_high_clip
+
+gate xnor2 imag_same1 in15 in16
+gate xnor2 imag_same2 in16 in17
+gate xnor2 imag_same3 in17 in18
+gate xnor2 imag_same4 in18 in19
+gate xnor2 imag_same5 in19 in20
+gate xnor2 imag_same6 in20 in21
+gate xnor2 imag_same7 in21 in22
+gate nand2 imag_diff1 imag_same1 imag_same2
+gate nand2 imag_diff2 imag_same3 imag_same4
+gate nand2 imag_diff3 imag_same5 imag_same6
+gate inv imag_diff4 imag_same7
+gate nor2 imag_low_fits imag_diff1 imag_diff2
+gate nor2 imag_high_fits imag_diff3 imag_diff4
+gate nand2 imag_clip imag_low_fits imag_high_fits
+
+gate inv real_clip real_fits
+gate nor2 both_fit real_clip imag_clip
+gate inv combiner_reset combiner_running_n
+gate nor2 valid valid_n combiner_reset
+gate nand2 no_transmit valid replay_n
+gate nor2 late_clipped_d no_transmit both_fit
+flop late_clipped late_clipped_d late_clipped_n
+
+# Registers: the words ID, CLIP_COUNT and CONTROL, decoded from the request
+# address into spare flops at every edge. The address comes from the AXI
+# corner and is taken where it reaches the registers that capture it.
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13} {
+  net request_address_n$bit u_axi.address\[$bit\] QN
+  tap request_address_n$bit u_regs.address\[$bit\]
+}
+
+gate nand2 address_set1 request_address_n1 request_address_n2
+gate nand2 address_set2 request_address_n4 request_address_n5
+gate nand2 address_set3 request_address_n6 request_address_n7
+gate nand2 address_set4 request_address_n8 request_address_n9
+gate nand2 address_set5 request_address_n10 request_address_n11
+gate nand2 address_set6 request_address_n12 request_address_n13
+gate nor2 address_clear1 address_set1 address_set2
+gate nor2 address_clear2 address_set3 address_set4
+gate nor2 address_clear3 address_set5 address_set6
+gate nand2 address_low_n address_clear1 address_clear2
+
+gate inv address3 request_address_n3
+gate inv address0 request_address_n0
+gate nor2 id_bits address3 address0
+gate nor2 clip_bits request_address_n3 address0
+gate nor2 control_bits address3 request_address_n0
+gate nand2 id_high_n address_clear3 id_bits
+gate nand2 clip_high_n address_clear3 clip_bits
+gate nand2 control_high_n address_clear3 control_bits
+gate nor2 id_word_d address_low_n id_high_n
+gate nor2 clip_word_d address_low_n clip_high_n
+gate nor2 control_word_d address_low_n control_high_n
+flop id_word id_word_d id_word_n
+flop clip_word clip_word_d clip_word_n
+flop control_word control_word_d control_word_n
+
+# Registers: the executing cycle of an access, out of reset
+foreach bit {0 1 2} {
+  net state_n$bit u_regs.state\[$bit\] QN
+  net run_state_n$bit u_sequencer.state\[$bit\] QN
+}
+net write_n u_regs.write QN
+net write_data_n0 u_regs.write_data\[0\] QN
+net write_data_n2 u_regs.write_data\[2\] QN
+net running_n_base u_core_reset_tree.reset_out\[6\] QN
+
+# The reset reaches the patch through one buffer, so that the base's reset
+# tree sees one load more, not several
+gate buf running_n running_n_base
+
+gate nand2 waiting state_n1 state_n2
+gate nor2 executing waiting state_n0
+gate nand2 executing_n executing running_n
+
+gate nor2 id_flip executing_n id_word_n
+gate nor2 clip_access executing_n clip_word_n
+gate nand2 clip_taken_n_low clip_access write_n
+gate nand2 clip_taken_n_high clip_access write_n
+gate nand2 clip_taken_n clip_access write_n
+
+# Registers: CONTROL.CLIP_CLEAR, unless the write is refused, into a spare
+# flop that clears the count at the next edge
+gate nand2 run_low_n run_state_n0 run_state_n1
+gate inv run_state2 run_state_n2
+gate nor2 run_idle run_low_n run_state2
+gate nor2 refused write_data_n0 run_idle
+gate nor2 control_access executing_n control_word_n
+gate nor2 clear_write write_n write_data_n2
+gate nand2 clear_request_n control_access clear_write
+gate nor2 clip_clear_d clear_request_n refused
+flop clip_clear clip_clear_d clip_clear_n
+
+# Registers: clip count, saturating at 255
+# The carries look ahead over pairs and quads of count bits, so that no path
+# from a count bit to its next value is more than eight cells deep
+gate nor2 ones01 count_n0 count_n1
+gate nor2 ones23 count_n2 count_n3
+gate nor2 ones45 count_n4 count_n5
+gate nor2 ones67 count_n6 count_n7
+gate nand2 below4_n ones01 ones23
+gate nand2 upper_n ones45 ones67
+gate nor2 full below4_n upper_n
+gate nor2 carry0 late_clipped_n full
+gate nor2 carry0_high late_clipped_n full
+
+gate inv below2_n ones01
+gate nor2 below3 below2_n count_n2
+gate inv below4 below4_n
+gate nor2 below5 below4_n count_n4
+gate nand2 below6_n below4 ones45
+gate nor2 below7 below6_n count_n6
+
+gate inv below1 count_n0
+gate inv below6 below6_n
+gate nand2 carry_n1 carry0 below1
+gate nand2 carry_n2 carry0 ones01
+gate nand2 carry_n3 carry0 below3
+gate nand2 carry_n4 carry0_high below4
+gate nand2 carry_n5 carry0_high below5
+gate nand2 carry_n6 carry0_high below6
+gate nand2 carry_n7 carry0_high below7
+gate inv carry_n0 carry0
+
+foreach pair {0 1 2 3} {
+  gate nand2 count_kill$pair running_n clip_clear_n
+}
+foreach bit {0 1 2 3 4 5 6 7} {
+  set kill count_kill[expr {$bit / 2}]
+  gate xnor2 toggled$bit count_n$bit carry_n$bit
+  gate nor2 count_d$bit $kill toggled$bit
+  flop count$bit count_d$bit count_n$bit
+}
+
+# Registers: read data and response
+# Each term is one XOR at the flop's input, and the gate that selects a count
+# bit sits beside it. A buffer at each count flop drives the long wire to it,
+# so that the counter's own paths do not carry that load. Version 1 leaves 0 in the count
+# bits and in bit 9 of ID, and 1 in bit 8 of ID and in the error of an access
+# to 0x0020.
+foreach bit {0 1 2 3 4 5 6 7} {
+  cut data_old$bit u_regs.response_data\[$bit\] D data_new$bit
+  set select [expr {$bit < 4 ? "clip_taken_n_low" : "clip_taken_n_high"}]
+  gate buf count_far_n$bit count_n$bit
+  gate nor2 count_read$bit count_far_n$bit $select
+  gate xor2 data_new$bit data_old$bit count_read$bit
+  near count_read$bit u_regs.response_data\[$bit\]
+  near data_new$bit u_regs.response_data\[$bit\]
+}
+
+cut data_old8 u_regs.response_data\[8\] D data_new8
+cut data_old9 u_regs.response_data\[9\] D data_new9
+gate xor2 data_new8 data_old8 id_flip
+gate xor2 data_new9 data_old9 id_flip
+near data_new8 u_regs.response_data\[8\]
+near data_new9 u_regs.response_data\[9\]
+
+cut error_old u_regs.response_error D error_new
+gate xnor2 error_new error_old clip_taken_n
+near error_new u_regs.response_error

@@ -182,7 +182,7 @@ unit-image: $(ROUTE_DIR)/$(DESIGN_TOP)_units.png
 
 $(ROUTE_DIR)/$(DESIGN_TOP)_units.png: $(ROUTED_DEF) scripts/unit_picture.py
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(ROUTED_DEF) --lef $(LEF_FILES) --out $@ --top $(DESIGN_TOP) \
-	  $(if $(UNIT_PREFIX),--prefix $(UNIT_PREFIX))
+	  $(if $(UNIT_PREFIX),--prefix $(UNIT_PREFIX)) --spares spare_
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS)

@@ -34,7 +34,7 @@ MECO_ENV = MECO_PATCH=$(CURDIR)/$(MECO_PATCH) MECO_UNIT_PREFIX=$(UNIT_PREFIX) ME
            MECO_DRC_REPORT=$(CURDIR)/$(MECO_RESULTS)/meco_scratch_drc.rpt \
            MECO_FINAL_DEF=$(CURDIR)/$(MECO_RESULTS)/meco_final.def
 
-.PHONY: meco meco-bind check-meco-refusal
+.PHONY: meco meco-bind check-meco-refusal meco-image
 
 meco: $(MECO_DIR)/route/$(DESIGN_TOP).def
 
@@ -73,7 +73,7 @@ $(MECO_DIR)/route/$(DESIGN_TOP).def: $(MECO_RESULTS)/6_1_fill.odb flow/final_pre
 # comparison
 .PHONY: meco-synth checks-meco paths-meco equiv-meco views-meco signoff-meco
 
-MECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(MECO_DESIGN_JSON) KIT=late
+MECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(MECO_DESIGN_JSON) KIT=late LATEKIT_DIR=$(LATEKIT_DIR)
 
 meco-synth: v2
 	$(MECO_MAKE) synth BUILD_DIR=$(MECO_DIR)
@@ -90,15 +90,19 @@ checks-meco: v2
 paths-meco:
 	$(MECO_MAKE) paths $(MECO_CHECK_ARGS)
 
-# The routed netlist against the patched RTL
-equiv-meco: meco-synth $(MECO_DIR)/route/$(DESIGN_TOP).def
-	$(MECO_MAKE) equiv-route-meco-proof
+# The patched RTL against its synthesized netlist, by the proof of make equiv.
+# The sign-off's equiv then proves the routed ECO netlist equal to that
+# netlist, register by register. The equivalence tool found no relation
+# between the registers of the routed ECO netlist and the patched RTL directly
+# (in modes replace, reset and settled), so the proof goes in these two steps.
+equiv-meco: meco-synth
+	$(MECO_MAKE) equiv-meco-proof
 
-.PHONY: equiv-route-meco-proof
-equiv-route-meco-proof: EQUIV_NETLIST = $(MECO_DIR)/route/$(DESIGN_TOP).v
-equiv-route-meco-proof: EQUIV_DIR = $(MECO_DIR)/equivalence
-equiv-route-meco-proof: SYNTH_DIR = $(MECO_DIR)/synth
-equiv-route-meco-proof:
+.PHONY: equiv-meco-proof
+equiv-meco-proof: EQUIV_NETLIST = $(MECO_DIR)/synth/$(DESIGN_TOP).v
+equiv-meco-proof: EQUIV_DIR = $(MECO_DIR)/equivalence
+equiv-meco-proof: SYNTH_DIR = $(MECO_DIR)/synth
+equiv-meco-proof:
 	$(prove_equivalence)
 
 views-meco: $(MECO_DIR)/route/$(DESIGN_TOP).def
@@ -129,3 +133,12 @@ check-meco-refusal:
 	@grep -A3 '^Patch refused' $(MECO_REFUSAL_LOG) || \
 	  (echo "MECO REFUSAL FAIL: the ECO stopped without refusing the patch"; tail -5 $(MECO_REFUSAL_LOG); exit 1)
 	@echo "MECO REFUSAL PASS"
+
+# The changed layout's units with the spares drawn, those that the patch took
+# in their own colour
+meco-image: $(MECO_DIR)/route/$(DESIGN_TOP)_spares.png
+
+$(MECO_DIR)/route/$(DESIGN_TOP)_spares.png: $(MECO_DIR)/route/$(DESIGN_TOP).def scripts/unit_picture.py
+	grep -v '^#' $(MECO_DIR)/route/used_spares.txt | cut -f1 > $(MECO_DIR)/route/used_spare_names.txt
+	$(PYTHON_EXE) scripts/unit_picture.py --def $< --lef $(LEF_FILES) --out $@ --top $(DESIGN_TOP) \
+	  $(if $(UNIT_PREFIX),--prefix $(UNIT_PREFIX)) --spares spare_ --used $(MECO_DIR)/route/used_spare_names.txt

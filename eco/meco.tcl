@@ -106,12 +106,17 @@ foreach entry $patch::cuts {
   lappend moved [list $iterm $new]
 }
 set driven [dict create]
+set names [dict create]
 foreach gate $gates {
   lassign $gate name kind out inputs
   if {[dict exists $driven $out] || [dict exists $net_of $out]} {
     error "net $out of the patch has two drivers"
   }
+  if {[dict exists $names $name]} {
+    error "the patch has two cells named $name"
+  }
   dict set driven $out 1
+  dict set names $name 1
 }
 
 # Wanted places: each cell at the mean of the cells and registers it connects
@@ -314,12 +319,39 @@ proc spare_kind {master} {
   return ""
 }
 
+# The clock port behind a net of the clock tree
+proc clock_root {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
+        return [clock_root [$input getNet]]
+      }
+    }
+  }
+  return ""
+}
+
+# Spare flops on axi_clk are a kind of their own, since the patch's flops are
+# all on clk
 set free [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match "${spare_prefix}_*" $name]} continue
   set kind [spare_kind [[$inst getMaster] getName]]
   if {$kind eq ""} continue
+  if {$kind eq "flop"} {
+    set clock [clock_root [[$inst findITerm CLK] getNet]]
+    if {$clock eq "axi_clk"} {
+      set kind axi_flop
+    } elseif {$clock ne "clk"} {
+      error "spare flop $name is clocked from '$clock', neither clk nor axi_clk"
+    }
+  }
   set unused 1
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -437,6 +469,117 @@ if {[llength $refused] > 0} {
   }
   error "the patch needs spare types that have none left within reach"
 }
+
+# Improvement
+# The greedy binding leaves some long wires behind it. Each cell in turn moves
+# to a free spare of its kind, or else swaps places with a cell of its kind,
+# where the wires on its nets get shorter, as long as both stay within reach
+# of their places. A wire driven by a spare gate counts twice, one driven by a register
+# or a spare flop once.
+set net_cells [dict create]
+foreach gate $gates {
+  lassign $gate name kind out inputs
+  foreach net [concat [list $out] $inputs] {
+    if {$net ni {0 1}} {
+      dict lappend net_cells $net $name
+    }
+  }
+}
+
+proc net_length {net moved x y} {
+  set xs {}
+  set ys {}
+  if {[dict exists $::anchor $net]} {
+    lassign [dict get $::anchor $net] ax ay
+    lappend xs $ax
+    lappend ys $ay
+  }
+  foreach cell [dict get $::net_cells $net] {
+    if {$cell eq $moved} {
+      lappend xs $x
+      lappend ys $y
+    } else {
+      lassign [dict get $::place $cell] cx cy
+      lappend xs $cx
+      lappend ys $cy
+    }
+  }
+  set weight [expr {[dict exists $::driver_kind $net] && [dict get $::driver_kind $net] ne "flop" ? 2 : 1}]
+  expr {$weight * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
+}
+
+proc cell_cost {gate x y} {
+  lassign $gate name kind out inputs
+  set cost 0
+  foreach net [lsort -unique [concat [list $out] $inputs]] {
+    if {$net ni {0 1}} {
+      set cost [expr {$cost + [net_length $net $name $x $y]}]
+    }
+  }
+  return $cost
+}
+
+set driver_kind [dict create]
+foreach gate $gates {
+  dict set driver_kind [lindex $gate 2] [lindex $gate 1]
+}
+set home [dict create]
+foreach gate $gates {
+  lassign [dict get $place [lindex $gate 0]] x y
+  dict set home [lindex $gate 0] [list $x $y]
+}
+set improved 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach gate $gates {
+    lassign $gate name kind out inputs
+    lassign [dict get $binding $name] inst candidate mapped distance
+    lassign [dict get $place $name] x y
+    lassign [dict get $home $name] hx hy
+    set now [cell_cost $gate $x $y]
+    set best ""
+    foreach other [dict get $free $candidate] {
+      lassign [centre $other] ox oy
+      if {hypot($ox - $hx, $oy - $hy) > $reach || hypot($ox - $x, $oy - $y) > 25 * $dbu} continue
+      set cost [cell_cost $gate $ox $oy]
+      if {$cost < $now && ($best eq "" || $cost < [lindex $best 1])} {
+        set best [list $other $cost]
+      }
+    }
+    if {$best ne ""} {
+      set other [lindex $best 0]
+      dict set free $candidate [concat [lsearch -all -inline -not -exact [dict get $free $candidate] $other] [list $inst]]
+      dict set binding $name [list $other $candidate $mapped [expr {hypot([lindex [centre $other] 0] - $hx, [lindex [centre $other] 1] - $hy)}]]
+      dict set place $name [centre $other]
+      incr improved
+      continue
+    }
+
+    # A swap with a cell bound to a spare of the same kind nearby
+    foreach other_gate $gates {
+      set other_name [lindex $other_gate 0]
+      if {$other_name eq $name} continue
+      lassign [dict get $binding $other_name] other_inst other_candidate other_mapped
+      if {$other_candidate ne $candidate} continue
+      lassign [dict get $place $other_name] ox oy
+      if {hypot($ox - $x, $oy - $y) > 25 * $dbu} continue
+      lassign [dict get $home $other_name] ohx ohy
+      if {hypot($ox - $hx, $oy - $hy) > $reach || hypot($x - $ohx, $y - $ohy) > $reach} continue
+      set before [expr {$now + [cell_cost $other_gate $ox $oy]}]
+      dict set place $name [list $ox $oy]
+      dict set place $other_name [list $x $y]
+      set after [expr {[cell_cost $gate $ox $oy] + [cell_cost $other_gate $x $y]}]
+      if {$after < $before} {
+        dict set binding $name [list $other_inst $candidate $mapped [expr {hypot($ox - $hx, $oy - $hy)}]]
+        dict set binding $other_name [list $inst $candidate $other_mapped [expr {hypot($x - $ohx, $y - $ohy)}]]
+        incr improved
+        break
+      }
+      dict set place $name [list $x $y]
+      dict set place $other_name [list $ox $oy]
+    }
+  }
+}
+puts "Cells moved to shorten their wires: $improved"
 
 # Wiring of the netlist
 set changed [dict create]

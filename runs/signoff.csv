@@ -46,16 +46,16 @@ dpd_taps3,bench_idle_end_ns,21971.7
 dpd_taps3,bench_idle_start_ns,20163.7
 dpd_taps3,bench_tx_cycles_per_sample,2
 dpd_taps3,bench_tx_latency_cycles,20
-dpd_taps3,cell_area_um2,8545.66
+dpd_taps3,cell_area_um2,8804.45
 dpd_taps3,core_area_um2,30786
 dpd_taps3,die_area_um2,32336.4
 dpd_taps3,excepted_endpoints,8
 dpd_taps3,exceptions,6
-dpd_taps3,hold_slack_ns,0.009661
+dpd_taps3,hold_slack_ns,0.007608
 dpd_taps3,max_delays_ns,0.904
 dpd_taps3,period_ns,0.904224
-dpd_taps3,power_mw,73.4387
-dpd_taps3,setup_slack_ns,0.034016
+dpd_taps3,power_mw,74.0746
+dpd_taps3,setup_slack_ns,0.034293
 dpd_taps3,synth_cells,53039
-dpd_taps3,timed_endpoints,37394
-dpd_taps3,wire_length_um,569420
+dpd_taps3,timed_endpoints,37658
+dpd_taps3,wire_length_um,583408

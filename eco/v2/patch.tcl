@@ -57,13 +57,18 @@ gate nand2 no_transmit valid replay_n
 gate nor2 late_clipped_d no_transmit both_fit
 flop late_clipped late_clipped_d late_clipped_n
 
-# Registers: the words ID, CLIP_COUNT and CONTROL, decoded from the request
-# address into spare flops at every edge. The address comes from the AXI
-# corner and is taken where it reaches the registers that capture it.
+# Registers: the words ID, a read of CLIP_COUNT and a CONTROL write with
+# CLIP_CLEAR, decoded from the request into spare flops at every edge. The
+# decode sits in the AXI corner, where the request leaves its registers early
+# in the cycle, and a buffer at each flop drives the long way to the registers.
 foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13} {
   net request_address_n$bit u_axi.address\[$bit\] QN
-  tap request_address_n$bit u_regs.address\[$bit\]
+  tap request_address_n$bit u_axi.address\[$bit\]
 }
+net request_write_n u_axi.is_write QN
+net request_data_n2 u_axi.write_data\[2\] QN
+tap request_write_n u_axi.is_write
+tap request_data_n2 u_axi.write_data\[2\]
 
 gate nand2 address_set1 request_address_n1 request_address_n2
 gate nand2 address_set2 request_address_n4 request_address_n5
@@ -79,41 +84,59 @@ gate nand2 address_low_n address_clear1 address_clear2
 gate inv address3 request_address_n3
 gate inv address0 request_address_n0
 gate nor2 id_bits address3 address0
-gate nor2 clip_bits request_address_n3 address0
-gate nor2 control_bits address3 request_address_n0
+gate nand2 read_low_n request_address_n0 request_write_n
+gate nor2 clip_bits request_address_n3 read_low_n
+gate nor2 control_write request_address_n0 request_write_n
+gate nand2 control_bits_n control_write request_address_n3
+gate nor2 clear_bits control_bits_n request_data_n2
 gate nand2 id_high_n address_clear3 id_bits
 gate nand2 clip_high_n address_clear3 clip_bits
-gate nand2 control_high_n address_clear3 control_bits
+gate nand2 clear_high_n address_clear3 clear_bits
 gate nor2 id_word_d address_low_n id_high_n
 gate nor2 clip_word_d address_low_n clip_high_n
-gate nor2 control_word_d address_low_n control_high_n
+gate nor2 clear_word_d address_low_n clear_high_n
 flop id_word id_word_d id_word_n
 flop clip_word clip_word_d clip_word_n
-flop control_word control_word_d control_word_n
+flop clear_word clear_word_d clear_word_n
+near id_word u_axi.address\[0\]
+near clip_word u_axi.address\[0\]
+near clear_word u_axi.address\[0\]
+foreach word {id clip clear} {
+  gate buf ${word}_word_far_n ${word}_word_n
+  near ${word}_word_far_n u_axi.address\[0\]
+}
 
-# Registers: the executing cycle of an access, out of reset
+# Registers: the executing cycle of an access, out of reset. Each word is
+# joined with the reset first, so that the state's own decode is three cells
+# from the response.
 foreach bit {0 1 2} {
   net state_n$bit u_regs.state\[$bit\] QN
   net run_state_n$bit u_sequencer.state\[$bit\] QN
 }
-net write_n u_regs.write QN
 net write_data_n0 u_regs.write_data\[0\] QN
-net write_data_n2 u_regs.write_data\[2\] QN
 net running_n_base u_core_reset_tree.reset_out\[6\] QN
 
 # The reset reaches the patch through one buffer, so that the base's reset
 # tree sees one load more, not several
 gate buf running_n running_n_base
+gate inv reset running_n
+
+gate nor2 id_running reset id_word_far_n
+gate nor2 clip_running reset clip_word_far_n
+gate nor2 clear_running reset clear_word_far_n
+foreach word {id clip clear} {
+  near ${word}_running u_regs.state\[0\]
+}
 
 gate nand2 waiting state_n1 state_n2
-gate nor2 executing waiting state_n0
-gate nand2 executing_n executing running_n
+gate nor2 executing_id waiting state_n0
+gate nor2 executing_clip waiting state_n0
+gate nor2 executing_clear waiting state_n0
 
-gate nor2 id_flip executing_n id_word_n
-gate nor2 clip_access executing_n clip_word_n
-gate nand2 clip_taken_n_low clip_access write_n
-gate nand2 clip_taken_n_high clip_access write_n
-gate nand2 clip_taken_n clip_access write_n
+gate nand2 id_flip_n executing_id id_running
+gate nand2 clip_taken_n_low executing_clip clip_running
+gate nand2 clip_taken_n_high executing_clip clip_running
+gate nand2 clip_taken_n executing_clip clip_running
 
 # Registers: CONTROL.CLIP_CLEAR, unless the write is refused, into a spare
 # flop that clears the count at the next edge
@@ -121,34 +144,36 @@ gate nand2 run_low_n run_state_n0 run_state_n1
 gate inv run_state2 run_state_n2
 gate nor2 run_idle run_low_n run_state2
 gate nor2 refused write_data_n0 run_idle
-gate nor2 control_access executing_n control_word_n
-gate nor2 clear_write write_n write_data_n2
-gate nand2 clear_request_n control_access clear_write
+gate nand2 clear_request_n executing_clear clear_running
 gate nor2 clip_clear_d clear_request_n refused
 flop clip_clear clip_clear_d clip_clear_n
 
 # Registers: clip count, saturating at 255
-# The carries look ahead over pairs and quads of count bits, so that no path
-# from a count bit to its next value is more than eight cells deep
+# The carries look ahead over pairs and quads of count bits, and the
+# saturation is a flag of its own, set as the count steps from 254 to 255, so
+# that no path from a count bit to its next value is more than six cells deep.
 gate nor2 ones01 count_n0 count_n1
 gate nor2 ones23 count_n2 count_n3
 gate nor2 ones45 count_n4 count_n5
 gate nor2 ones67 count_n6 count_n7
 gate nand2 below4_n ones01 ones23
 gate nand2 upper_n ones45 ones67
-gate nor2 full below4_n upper_n
+
+gate inv full full_n
 gate nor2 carry0 late_clipped_n full
 gate nor2 carry0_high late_clipped_n full
 
+gate inv below1 count_n0
 gate inv below2_n ones01
 gate nor2 below3 below2_n count_n2
 gate inv below4 below4_n
 gate nor2 below5 below4_n count_n4
-gate nand2 below6_n below4 ones45
-gate nor2 below7 below6_n count_n6
+gate inv ones45_n ones45
+gate nor2 below6 below4_n ones45_n
+gate inv count_bit6 count_n6
+gate nand2 upper6_n ones45 count_bit6
+gate nor2 below7 below4_n upper6_n
 
-gate inv below1 count_n0
-gate inv below6 below6_n
 gate nand2 carry_n1 carry0 below1
 gate nand2 carry_n2 carry0 ones01
 gate nand2 carry_n3 carry0 below3
@@ -157,6 +182,18 @@ gate nand2 carry_n5 carry0_high below5
 gate nand2 carry_n6 carry0_high below6
 gate nand2 carry_n7 carry0_high below7
 gate inv carry_n0 carry0
+
+# The flag: set at 254 with a clipped sample, kept until a clear or reset
+gate nor2 ones1_zero0 count_n1 below1
+gate nand2 almost_low_n ones23 ones1_zero0
+gate nor2 almost almost_low_n upper_n
+gate nand2 full_kill running_n clip_clear_n
+gate inv full_run full_kill
+gate nand2 keep_n full_run full
+gate nor2 armed full_kill late_clipped_n
+gate nand2 hit_n armed almost
+gate nand2 full_d keep_n hit_n
+flop clip_full full_d full_n
 
 foreach pair {0 1 2 3} {
   gate nand2 count_kill$pair running_n clip_clear_n
@@ -186,8 +223,8 @@ foreach bit {0 1 2 3 4 5 6 7} {
 
 cut data_old8 u_regs.response_data\[8\] D data_new8
 cut data_old9 u_regs.response_data\[9\] D data_new9
-gate xor2 data_new8 data_old8 id_flip
-gate xor2 data_new9 data_old9 id_flip
+gate xnor2 data_new8 data_old8 id_flip_n
+gate xnor2 data_new9 data_old9 id_flip_n
 near data_new8 u_regs.response_data\[8\]
 near data_new9 u_regs.response_data\[9\]
 

@@ -24,25 +24,25 @@
    assign store_access_write_data = write_data;
  
 +  // Version 2 words
-+  // They are decoded from the request address at every edge. An access
-+  // executes in the cycle after the edge that captures its address, so in the
-+  // executing cycle each word equals the decode of address and is ready at the
-+  // start of the cycle.
++  // They are decoded from the request at every edge. An access executes in
++  // the cycle after the edge that captures its request, so in the executing
++  // cycle each word equals the decode of address, write and write_data and is
++  // ready at the start of the cycle.
 +  logic id_word;
 +  logic clip_word;
-+  logic control_word;
++  logic clear_word;
 +
 +  always_ff @(posedge clk) begin
 +    id_word <= request_address == 14'd0;
-+    clip_word <= request_address == 14'd8;
-+    control_word <= request_address == 14'd1;
++    clip_word <= request_address == 14'd8 && !request_write;
++    clear_word <= request_address == 14'd1 && request_write && request_write_data[2];
 +  end
 +
 +  logic id_access;
 +  logic clip_read;
 +
 +  assign id_access = executing & id_word;
-+  assign clip_read = executing & clip_word & ~write;
++  assign clip_read = executing & clip_word;
 +
 +  // Response as version 1 gives it
 +  logic [31:0] response_data_next;
@@ -122,7 +122,7 @@
      end
    end
  
-@@ -284,6 +343,24 @@
+@@ -284,6 +343,30 @@
      end
    end
  
@@ -132,15 +132,21 @@
 +  logic clip_clear;
 +
 +  always_ff @(posedge clk) begin
-+    clip_clear <= ~reset & executing & control_word & write & write_data[2] & ~control_refused;
++    clip_clear <= ~reset & executing & clear_word & ~control_refused;
 +  end
++
++  // The count's saturation is kept in a flag of its own, set as the count
++  // steps from 254 to 255, so that no step waits for a compare of the count.
++  logic clip_full;
 +
 +  always_ff @(posedge clk) begin
 +    if (reset || clip_clear) begin
 +      clip_count <= 8'd0;
++      clip_full <= 1'b0;
 +    end
-+    else if (clip_sample && clip_count != 8'hff) begin
++    else if (clip_sample && !clip_full) begin
 +      clip_count <= clip_count + 8'd1;
++      clip_full <= clip_count == 8'hfe;
 +    end
 +  end
 +

@@ -192,19 +192,26 @@ early: $(PLACED_DEF)
 signoff-timing: $(ROUTED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD_DIR)/signoff_route -j $(THREADS)
 
-# The signed-off block, then its ECO for the late kit, then the derivative,
-# each with the project's own checks and an equivalence proof of its routed
-# netlist, and the hand-off views of all three. The utilization check reads
-# the placed DEF, which the routed layout does not need, so it is built here too.
-signoff: $(ROUTED_DEF) $(PLACED_DEF)
+# Release: the five databases with their sign-offs, own checks, equivalence
+# proofs and views. The block (dpd, its late kit ECO dpd_eco and its
+# metal-only change dpd_meco) and the derivative (dpd_taps3 and dpd_taps3_meco)
+# run side by side, each sign-off at four threads, so that the whole run fits
+# in about four hours. The utilization check reads the placed DEF, which the
+# routed layout does not need, so it is built here too.
+.PHONY: signoff-block
+
+signoff: latekit v2
+	$(MAKE) -j 2 signoff-block signoff-taps3
+
+signoff-block: $(ROUTED_DEF) $(PLACED_DEF)
 	signoff run signoff/dpd.toml --out $(BUILD_DIR)/signoff_full -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) checks paths equiv-route
 	$(MAKE) eco
 	signoff run signoff/dpd_eco.toml --out $(BUILD_DIR)/signoff_eco -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) checks-eco paths-eco equiv-eco
+	$(MAKE) signoff-meco
 	$(MAKE) views views-eco
-	$(MAKE) unit-image
-	$(MAKE) signoff-taps3
+	$(MAKE) unit-image meco-image
 
 # Cell counts at both accepted sizes of the tap array
 counts:
@@ -223,7 +230,7 @@ latekit-cost:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(ROUTE_DIR) $(EQUIV_DIR) $(BUILD_DIR)/taps3 $(BUILD_DIR)/taps2 $(BUILD_DIR)/full_kit \
 	  $(BUILD_DIR)/checks $(BUILD_DIR)/check_cases $(BUILD_DIR)/checks_eco $(ECO_DIR) $(LATEKIT_DIR) $(BUILD_DIR)/views \
-	  $(TAPS3_BUILD_DIR)
+	  $(TAPS3_BUILD_DIR) $(BUILD_DIR)/v2 $(BUILD_DIR)/dpd_meco $(BUILD_DIR)/dpd_taps3_meco
 
 # The project's own checks, which read the variables above
 include scripts/checks.mk

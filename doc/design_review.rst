@@ -123,3 +123,38 @@ The plan for ``dpd_taps3`` was reviewed in the same way before its build. The sp
      - medium
      - The derivative's target is the specification's, slack at or above zero with the specified uncertainties and OCV. The 20 ps is a repair aim, not a goal, and the run record gives the margin reached.
      - the derivative's sign-off slack at SS, TT and FF in both modes and its worst paths in the run records (runs taps3_route_01 to taps3_route_03, rebuild_03).
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The plan for release 1.2, spare cells in every base and interface version 2 taken as a metal-only change, was reviewed in the same way before its build. The specification's sections on spare cells and on interface version 2 carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Spares rebuild the released bases, so the metal-only change would save no mask against release 1.1. The spare stage changes detailed placement, scan stitching and the clock tree, so the block's routed DEF no longer matches release 1.0's, the late kit ECO would land on a database that was never signed off, and a chip built from release 1.1 has no spares to use.
+     - high
+     - Release 1.2 is a new full base set. Each new base (``dpd``, its late kit ECO ``dpd_eco`` and ``dpd_taps3``) is signed off before the metal-only change starts from it, the late kit ECO's bounds and cost note are redone on the new base, and releases 1.0 and 1.1 stay buildable from their own commits. The metal-only saving is counted against the 1.2 base.
+     - whole sign-off with ``--record`` of the three new bases (run spares_01), the late kit ECO's bounds check on the new base (``make checks-eco``), and the ``frozen`` check of each metal-only change against its 1.2 base (runs meco_01 and meco_02).
+   * - M2
+     - Remapping whole fan-in cones onto spares overruns the pool. The read data register's cone is the whole read multiplexer, about 150 to 200 gates for ten changed bits before the counter's 60, drawn from ``u_capture``, ``u_store`` and ``u_regs`` at once, far beyond 40 um.
+     - medium
+     - The patch is the smallest difference at existing nets: the clip detection and the counter, three access decodes, and one XOR per changed bit at the input of each response flop, after the existing multiplexer. Equivalence with the patched RTL decides.
+     - the spares used by type in runs meco_01 and meco_02, and the proof chain of each ECO netlist with the patched RTL (``make equiv-meco`` and the sign-off's ``equiv``).
+   * - M3
+     - No spare flop on ``axi_clk``. Every spare flop hung on the core clock tree, and the frozen tree allows no new sink, so a register-map change on the AXI side could not be made, and a core spare used there would cross clocks in its chain.
+     - medium
+     - Eight spare scan flops on the ``axi_clk`` tree in the ``u_axi`` corner. Every spare flop sits in a scan chain of its own clock.
+     - the spare picture and the pool by clock in the specification, the layout check of each chain's clock (``make check``), and the scan shift check through every chain with the spares in (``make checks``).
+   * - M4
+     - Forward latency stated as 20 cycles where the plan's stage table sums to 19. A bench built to one figure is off by one against the other.
+     - low
+     - The specification's exact figure stands (20 cycles, measured by the bench). The stage table is the plan's estimate with reserve.
+     - the bench's ``tx_latency_cycles`` figure in every sign-off: 20 for both versions of the interface.

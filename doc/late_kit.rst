@@ -67,6 +67,40 @@ The signed-off layout (run route_04) already had no banned cell, because synthes
 
 Run rebuild_02 rebuilt the signed-off block and this ECO from a clean checkout and gave the same 19 resized cells and every figure above again, with both sign-offs judged at the release bars.
 
+On the base of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 rebuilds the block with spare cells (run spares_01), so the ECO was taken again on the new base, with the same script and goal. The new base had no banned cell either, and its timing with the late kit needed less: the ECO resized one cell, added none and routed 3 nets again. Its bounds check passed (1 of 51,750 instances changed, 0.00%), and the whole sign-off with ``signoff/dpd_eco.toml`` gave SIGNOFF PASS with its goal met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - signed off (spares_01)
+     - after the ECO (spares_01)
+     - change
+   * - instances changed
+     - 
+     - 1 of 51,750
+     - 0.00%
+   * - SLVT share of instances
+     - 5.8% (2,764 of 47,540)
+     - 5.8% (2,764 of 47,540)
+     - none
+   * - setup slack at SS
+     - +24.9 ps
+     - +22.1 ps
+     - -2.8 ps, with the late kit's wires
+   * - hold slack at FF
+     - +9.6 ps
+     - +9.8 ps
+     - +0.2 ps
+   * - power at the workload (TT)
+     - 67.58 mW
+     - 67.74 mW
+     - +0.16 mW
+
 A trial run (eco_probe) asked the same script for 25 ps of setup margin, to see the ECO path work on this block. It sized 120 cells and added 29 buffers, 0.29% of the instances, moved none, routed 521 nets again without a router violation, and passed its bounds. Its result is not handed over.
 
 What the update would have cost without the bar

@@ -336,6 +336,58 @@ Floorplan
 
 The floorplan scripts are the block's and find macros, units and pins by query, with the wrapper's instance name before each unit (``u_dpd.u_array``). Every choice of the block holds, scaled to the wider outline: the capture pairs on the south edge with 7 um channels, the store macros at the north centre around the ``u_store`` channel, the array in the centre band at 55%, ``u_basis`` west, ``u_combiner`` east, and every pin group on the block's edge in the block's order. The array's band now takes 172 of the core's 215 um, so ``u_basis`` and ``u_combiner`` sit mostly in the north corners beside the store macros, and the store channel carries 600 accumulator and coefficient bits instead of 400. The store channel is therefore 50 um wide instead of 35, and the global route keeps 10% of M6 in reserve instead of 15%, because M6 is the only horizontal layer over the macro rows (run taps3_route_02). The grid, the clock structure and scan are the block's: clock gates at the unit roots, the macro clock pins on the register tree, and 16 chains at 200 MHz with the AXI flops in a chain of their own.
 
+Spare cells
+-----------
+
+From release 1.2 every base holds spare cells, so that a later change can be made in the metal layers alone. A script places them after global placement, before legalization, in groups on a regular grid over the standard-cell area. No group lies under a macro's halo or in a pin channel (the capture pair channels and the store channel), and the pitch is chosen so that the groups take 2% of the standard-cell area. Every spare is named ``spare_NNN_KIND_M``, with NNN its group, so queries and checks find them by name. The legalizer then finds each spare a site near its grid point.
+
+A group holds the kinds of cells that a counter or register-map change maps to, with more NOR2 and XOR cells than a plain mix, because the first change, interface version 2, needs them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - cell
+     - per group
+     - ``dpd``, 52 groups
+     - ``dpd_taps3``, 66 groups
+   * - ``SDFHx1`` scan flop, RVT
+     - 2
+     - 104 (96 on ``clk``, 8 on ``axi_clk``)
+     - 132 (124 on ``clk``, 8 on ``axi_clk``)
+   * - ``NAND2x1``
+     - 3
+     - 156
+     - 198
+   * - ``NOR2x1``
+     - 4
+     - 208
+     - 264
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 2 each
+     - 104 each
+     - 132 each
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 52 each
+     - 66 each
+   * - ``INVx2``
+     - 3
+     - 156
+     - 198
+   * - ``BUFx2``
+     - 1
+     - 52
+     - 66
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 52 each
+     - 66 each
+
+A group takes 2.61 um² of cells. Every type is allowed in both the installed kit and its late update: no fractional drive and no SLVT flip-flop. Gate inputs and flop data inputs are tied to the group's ``TIELO``, outputs are left open, and gates and ties are kept from repair. The spare flops are clocked from the clock roots before the tree is built, so the tree builder balances them with the rest and a change adds no clock sink. The four groups nearest the ``u_axi`` corner take their flops on ``axi_clk``, the rest on ``clk``. Each spare flop joins the chain of the nearest chained flop of its own clock, just ahead of it, so the chains count them. With the spares in, the 15 core chains hold 470 to 484 flops in ``dpd`` and 577 to 589 in ``dpd_taps3``, and the AXI chain holds 122.
+
+The utilization of the outline is judged on the synthesized netlist as before, so the spares raise only the placed density. Their flops add clock-pin power in every state, which counts in the idle share.
+
 Interface version 2
 -------------------
 

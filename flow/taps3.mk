@@ -21,3 +21,4 @@ signoff-taps3: $(LATEKIT_DIR)/summary.txt
 	$(TAPS3_MAKE) route place
 	signoff run signoff/dpd_taps3.toml --out $(TAPS3_BUILD_DIR)/signoff_full -j 4 $(SIGNOFF_FLAGS)
 	$(TAPS3_MAKE) checks paths equiv-route views unit-image
+	$(TAPS3_MAKE) signoff-meco meco-image

@@ -39,6 +39,26 @@ dpd_eco,setup_slack_ns,0.022125
 dpd_eco,synth_cells,41826
 dpd_eco,timed_endpoints,31322
 dpd_eco,wire_length_um,447911
+dpd_meco,bench_adapt_cycles_per_sample,4
+dpd_meco,bench_full_load_end_ns,4828.3
+dpd_meco,bench_full_load_start_ns,2680.4
+dpd_meco,bench_idle_end_ns,21971.7
+dpd_meco,bench_idle_start_ns,20163.7
+dpd_meco,bench_tx_cycles_per_sample,2
+dpd_meco,bench_tx_latency_cycles,20
+dpd_meco,cell_area_um2,6843.2
+dpd_meco,core_area_um2,27820.7
+dpd_meco,die_area_um2,29261.4
+dpd_meco,excepted_endpoints,8
+dpd_meco,exceptions,6
+dpd_meco,hold_slack_ns,0.009754
+dpd_meco,max_delays_ns,0.904
+dpd_meco,period_ns,0.904224
+dpd_meco,power_mw,67.7372
+dpd_meco,setup_slack_ns,0.021205
+dpd_meco,synth_cells,41925
+dpd_meco,timed_endpoints,31350
+dpd_meco,wire_length_um,452096
 dpd_taps3,bench_adapt_cycles_per_sample,4
 dpd_taps3,bench_full_load_end_ns,4828.3
 dpd_taps3,bench_full_load_start_ns,2680.4

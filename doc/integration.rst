@@ -126,7 +126,7 @@ So the chip grid, from its supplies to the block's M9 pins, may drop at most 1.5
 Test
 ----
 
-Scan has sixteen chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at up to 200 MHz (5 ns) with ``scan_en`` at 1 and the tester clock on both clock pins. Capture uses the functional clocks. The reset synchronizers are not on any chain. The chains of run rebuild_02 hold 7,168 flops, as the scan shift check counted them.
+Scan has sixteen chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at up to 200 MHz (5 ns) with ``scan_en`` at 1 and the tester clock on both clock pins. Capture uses the functional clocks. The reset synchronizers are not on any chain. From release 1.2 the chains also hold the spare flops, each in a chain of its own clock. The chains of run spares_01 hold 7,272 flops, as the scan shift check counted them.
 
 .. list-table::
    :header-rows: 1
@@ -137,12 +137,12 @@ Scan has sixteen chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, shifte
      - flops in each
    * - 0 to 14
      - ``clk``
-     - 470 or 471 (7,054 together)
+     - 470 to 484 (7,150 together, 96 of them spares)
    * - 15
      - ``axi_clk``
-     - 114
+     - 122 (8 of them spares)
 
-A full load or unload therefore takes 471 shift cycles, 2.36 us at 200 MHz. Chain 15 is timed on ``axi_clk`` in shift mode too, so the tester must drive both clock pins with the same shift clock.
+A full load or unload therefore takes 484 shift cycles, 2.42 us at 200 MHz. Chain 15 is timed on ``axi_clk`` in shift mode too, so the tester must drive both clock pins with the same shift clock.
 
 Hand-off views
 --------------
@@ -279,7 +279,7 @@ Insertion delays on the extracted layout of run taps3_route_03 (``make taps3-che
 
 The mean arrivals of the two clocks at their registers differ by 7.2 ps at SS, 3.7 ps at TT and 11.0 ps at FF. The resets are as for the block: ``axi_rst_n`` low for at least 10 cycles of ``axi_clk`` and ``rst_n`` for at least one ``clk`` edge, each with its clock running.
 
-Scan keeps sixteen chains. Chains 0 to 14 hold 574 or 575 flops each on ``clk`` (8,624 together) and chain 15 holds the 114 AXI flops on ``axi_clk``, 8,738 flops in all as the scan shift check counted them. A full load or unload takes 575 shift cycles, 2.88 us at 200 MHz.
+Scan keeps sixteen chains. In run spares_01, with the spare flops in, chains 0 to 14 hold 577 to 589 flops each on ``clk`` (8,748 together, 124 of them spares) and chain 15 holds the 114 AXI flops and 8 spares on ``axi_clk``, 8,870 flops in all. A full load or unload takes 589 shift cycles, 2.95 us at 200 MHz.
 
 The derivative draws 73.4 mW at the workload, against the block's 67.4 mW. The sign-off of run taps3_route_03 fed each rail at its ten M9 pin shapes as for the block and found:
 

@@ -79,3 +79,22 @@ dpd_taps3,setup_slack_ns,0.034293
 dpd_taps3,synth_cells,53039
 dpd_taps3,timed_endpoints,37658
 dpd_taps3,wire_length_um,583408
+dpd_taps3_meco,bench_adapt_cycles_per_sample,4
+dpd_taps3_meco,bench_full_load_end_ns,4828.3
+dpd_taps3_meco,bench_full_load_start_ns,2680.4
+dpd_taps3_meco,bench_idle_end_ns,21971.7
+dpd_taps3_meco,bench_idle_start_ns,20163.7
+dpd_taps3_meco,bench_tx_cycles_per_sample,2
+dpd_taps3_meco,bench_tx_latency_cycles,20
+dpd_taps3_meco,cell_area_um2,8804.45
+dpd_taps3_meco,core_area_um2,30786
+dpd_taps3_meco,die_area_um2,32336.4
+dpd_taps3_meco,excepted_endpoints,8
+dpd_taps3_meco,exceptions,6
+dpd_taps3_meco,hold_slack_ns,0.007626
+dpd_taps3_meco,max_delays_ns,0.904
+dpd_taps3_meco,period_ns,0.904224
+dpd_taps3_meco,power_mw,74.062
+dpd_taps3_meco,setup_slack_ns,0.034286
+dpd_taps3_meco,timed_endpoints,37686
+dpd_taps3_meco,wire_length_um,586673

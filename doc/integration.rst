@@ -301,3 +301,43 @@ The derivative draws 73.4 mW at the workload, against the block's 67.4 mW. The s
      - 1.42%, 10.0 mV
 
 The chip grid feeding a ``dpd_taps3`` may therefore drop at most 1.41% of the supply on VDD and 1.42% on VSS. A chip slot that may take either block is planned to the smaller of the two shares on each rail, which is the derivative's: 1.41% on VDD and 1.42% on VSS. The derivative keeps the block's grid pitches, because its drop still leaves the chip grid more than half of the 2.5%.
+
+Interface version 2 (release 1.2)
+---------------------------------
+
+Release 1.2 gives both products a metal-only change to interface version 2: ``dpd_meco`` on the block after its late kit ECO, and ``dpd_taps3_meco`` on the derivative. For the chip nothing changes but the metal above the base. The ports, pins, pin order, outline, clocks, resets, modes, power pins and scan chains are those of the bases of release 1.2, the base cells and fill are the same cells in the same places, and only the masks of M1 to M5 and V1 to V4 differ (runs meco_01 and meco_02, checked by the sign-off's ``frozen`` check against each base). A chip built on a release 1.2 base takes version 2 with those nine masks.
+
+For software, version 2 adds ``CLIP_COUNT`` at 0x0020, the number of output samples that left clipped, held at 255, and ``CONTROL.CLIP_CLEAR`` (bit 2), which clears it. ``ID`` reads version 0x02 in bits 15:8. Every other register and every access time is as in version 1. :doc:`interface` gives the register, when a sample is counted and what a clear or a reset does to the count. A driver tells the versions apart by the ID's version field.
+
+The views are written by ``make views-meco`` into ``build/views/dpd_meco`` and by ``make taps3-views-meco`` into ``build/views/dpd_taps3_meco``, with the files and cell names of their bases (``dpd`` and ``dpd_taps3``), timed and extracted with the late kit. The change adds no port path, so the timing models' arcs follow the bases' up to the extraction of the rerouted nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``dpd_meco`` (meco_01)
+     - ``dpd_taps3_meco`` (meco_02)
+   * - setup, func SS, TT, FF
+     - +21.2, +187.9, +231.7 ps
+     - +34.3, +184.9, +230.8 ps
+   * - hold, SS, TT, FF
+     - +31.3, +17.8, +9.8 ps
+     - +25.9, +13.8, +7.6 ps
+   * - static IR drop, VDD and VSS
+     - 0.94% (6.55 mV) and 0.79% (5.55 mV) at 67.7 mW
+     - 1.09% (7.64 mV) and 1.08% (7.53 mV) at 74.1 mW
+   * - left for the chip grid, VDD and VSS
+     - 1.56% and 1.71%
+     - 1.41% and 1.42%
+   * - ``clk`` insertion at the registers, SS, TT, FF: least, mean, largest
+     - 188.7, 202.8, 225.9 ps; 141.9, 153.8, 172.4 ps; 116.7, 128.0, 144.3 ps
+     - 199.1, 215.9, 238.7 ps; 150.0, 164.3, 181.4 ps; 123.5, 136.9, 152.0 ps
+   * - ``clk`` insertion at the SRAM clock pins, SS, TT, FF: least, mean, largest
+     - 178.5, 218.5, 240.0 ps; 132.8, 166.5, 185.0 ps; 108.4, 138.8, 156.0 ps
+     - 199.2, 221.7, 235.4 ps; 151.9, 168.0, 179.0 ps; 126.4, 139.2, 148.7 ps
+   * - ``axi_clk`` insertion at the registers, SS, TT, FF: least, mean, largest
+     - 196.7, 198.6, 199.9 ps; 140.2, 142.0, 143.2 ps; 108.6, 110.6, 111.8 ps
+     - 206.6, 207.8, 208.7 ps; 147.6, 148.8, 149.8 ps; 114.8, 116.0, 117.2 ps
+
+The clock trees are the bases' and unchanged, so these insertion delays are those of ``dpd_eco`` and ``dpd_taps3`` in release 1.2 up to the extraction. A slot that may take either product keeps to the smaller share of the drop, as for the bases.

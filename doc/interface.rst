@@ -333,7 +333,7 @@ A sample counts as clipped when the combiner's saturation acted on its I or Q pa
 
 A sample is counted at the ``clk`` edge at which it is loaded into ``tx_out_data``, the edge at which ``tx_out_valid`` rises for it. The largest lag between a sample leaving and the count showing it is therefore zero cycles. A read of ``CLIP_COUNT`` returns the count at the edge where the core executes it, which lies between the read's address handshake and its response. So a read whose address is accepted at that edge or later includes the sample, and a read answered before it does not. At full rate, 255 clipped samples take 510 cycles.
 
-``CLIP_CLEAR`` acts at the edge where the core executes the write and may come with the other bits of ``CONTROL``. A ``CONTROL`` write that ends with SLVERR changes nothing, so its ``CLIP_CLEAR`` does not clear either. A write to ``CLIP_COUNT`` ends with SLVERR, as for ``ID`` and ``STATUS``, and address 0x0020 is no longer free.
+``CLIP_CLEAR`` clears the count at the ``clk`` edge after the one where the core executes the write. It may come with the other bits of ``CONTROL``. A sample counted at the executing edge or at the clearing edge is cleared with the rest, and samples from the edge after on are counted. A ``CONTROL`` write that ends with SLVERR changes nothing, so its ``CLIP_CLEAR`` does not clear either. A write to ``CLIP_COUNT`` ends with SLVERR, as for ``ID`` and ``STATUS``, and address 0x0020 is no longer free.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +341,7 @@ A sample is counted at the ``clk`` edge at which it is loaded into ``tx_out_data
 
    * - requests that meet
      - outcome
-   * - clipped sample and ``CLIP_CLEAR`` at the same ``clk`` edge
+   * - clipped sample at the edge where ``CLIP_CLEAR`` clears the count
      - the clear wins. The count becomes 0 and that sample is not counted. Samples from the next edge on are counted
    * - clipped samples and a core reset
      - the reset clears the count, and the samples in flight at the reset never leave, so none of them is counted. The count reads 0 after the reset until the first clipped sample that leaves after it

@@ -393,7 +393,7 @@ Interface version 2
 
 Version 2 of the interface adds the clip counter: the register ``CLIP_COUNT`` at 0x0020, which counts the output samples that left clipped, and the bit ``CONTROL.CLIP_CLEAR``, which clears it. ``ID`` reads version 0x02. The count, its timing and its clear are given in :doc:`interface`, section Version 2. Ports, the other registers, the arithmetic, the rate of one sample every two cycles, the latency of 20 cycles and adaptation do not change.
 
-The combiner flags a transmit sample whose I or Q lies outside 16 bits before the saturation. The flag is one register on the ungated clock, high only in the cycle before the sample is loaded into the output register, and a replayed sample or a core reset, however short, keeps it low. ``u_regs`` counts the flags in an 8-bit counter that holds at 255, and a clear in the same cycle as a flag wins over it. An access executes in the cycle after the one that captures its request, so ``u_regs`` decodes the three kinds of access that version 2 adds (any access to ``ID``, a read of ``CLIP_COUNT`` and a ``CONTROL`` write with ``CLIP_CLEAR`` set) from the request a cycle early, each into a register that is high exactly in the executing cycle. The new terms of the response are one XOR each on the version 1 value: version 1 leaves 0 in the count bits and in bit 9 of ``ID``, and 1 in bit 8 of ``ID`` and in the error of an access to 0x0020. That is twelve flops, the flag, the count and the three access registers, with their gates, added to ``dpd_combiner`` and ``dpd_registers`` and wired through ``dpd``. The version 1 logic is kept as it is, and the change reads only its registers and the input of each response flop, so that it can be made from spare cells.
+The combiner flags a transmit sample whose I or Q lies outside 16 bits before the saturation. The flag is one register on the ungated clock, high only in the cycle before the sample is loaded into the output register, and a replayed sample or a core reset, however short, keeps it low. ``u_regs`` counts the flags in an 8-bit counter that holds at 255, with the saturation kept in a flag of its own that is set as the count steps from 254 to 255. A clear is registered once, so it clears the count at the edge after the write executes, and it wins over a flag at that edge. An access executes in the cycle after the edge that captures its request, so ``u_regs`` decodes the three kinds of access that version 2 adds (any access to ``ID``, a read of ``CLIP_COUNT`` and a ``CONTROL`` write with ``CLIP_CLEAR`` set) from the request at every edge, each into a register of its own, which in the executing cycle holds the decode of the access. The new terms of the response are one XOR each on the version 1 value: version 1 leaves 0 in the count bits and in bit 9 of ``ID``, and 1 in bit 8 of ``ID`` and in the error of an access to 0x0020. That is fourteen flops, the clip flag, the count, its saturation flag, the three access registers and the clear, with their gates, added to ``dpd_combiner`` and ``dpd_registers`` and wired through ``dpd``. The version 1 logic is kept as it is, and the change reads only its registers and the input of each response flop, so that it can be made from spare cells.
 
 We take version 2 as a metal-only change on the spare cells of release 1.2's bases, the block after its late kit update and the derivative. The base cells, fill, pins, outline and clock tree stay as signed off, the new logic is drawn from spare cells and wired on the lower metals, and the grid's top layers are held. Its sign-off configurations are ``signoff/dpd_meco.toml`` and ``signoff/dpd_taps3_meco.toml``, with the design files ``design_meco.json`` and ``design_taps3_meco.json``.
 

@@ -107,6 +107,7 @@ equiv-meco-proof:
 
 views-meco: $(MECO_DIR)/route/$(DESIGN_TOP).def
 	$(MAKE) --no-print-directory views VIEWS_NAME=$(notdir $(MECO_DIR)) VIEWS_ODB=$(MECO_RESULTS)/6_final.odb \
+	  VIEWS_DIR=$(patsubst %/,%,$(dir $(VIEWS_DIR)))/$(notdir $(MECO_DIR)) \
 	  VIEWS_GDS=$(MECO_RESULTS)/6_final.gds VIEWS_RCX_RULES=$(LATEKIT_DIR)/rcx_patterns.rules \
 	  VIEWS_LIB_FILES_SS="$(call meco_libs,SS)" VIEWS_LIB_FILES_TT="$(call meco_libs,TT)" \
 	  VIEWS_LIB_FILES_FF="$(call meco_libs,FF)"

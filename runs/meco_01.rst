@@ -46,7 +46,10 @@ nets rerouted. The mask count of ``eco/mask_diff.py`` agrees:
    M5           18      644
    Masks changed: M1, V1, M2, V2, M3, V3, M4, V4, M5
 
-So the change costs the masks of M1 to M5 and V1 to V4 only.
+So the change costs the masks of M1 to M5 and V1 to V4 only. The mask count
+also fails when a net differs that the ECO did not change: with the last of
+the changed nets left out of its list it printed ``MASKS FAIL: net
+u_regs._0292_ differs but was not changed by the ECO``.
 
 Spares left, by quarter of the die (flops include the 8 on ``axi_clk``):
 

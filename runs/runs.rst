@@ -46,6 +46,12 @@ rebuild_03  release run of release 1.1, the     GDS           +22.0    0        
             block, its ECO and the derivative;
             a first attempt stopped at the
             ECO's equivalence target
+spares_01   spare cells, 52 groups; the late    GDS           +24.9    0          +9.6   0         0     15,696
+            kit ECO again on the new base
+            (+22.1, +9.8), sign-off pass
+meco_01     interface version 2 on the ECO's    GDS           +21.2    0          +9.8   n/a       0     15,696
+            base, metal-only (M1 to M5),
+            sign-off pass
 ==========  ==================================  ============  =======  =========  =====  ========  ====  =========
 
 Each run has a record beside this file.
@@ -70,6 +76,10 @@ taps3_route_03  repairs aim 15 ps above zero,       GDS           +34.0    0    
                 sign-off pass
 rebuild_03      release run, the derivative         GDS           +34.0    0     +9.7   0         0     17,398
                 rebuilt from a clean checkout
+spares_01       spare cells, 66 groups, sign-off    GDS           +34.3    0     +7.6   0         0     17,656
+                pass
+meco_02         interface version 2, metal-only     GDS           +34.3    0     +7.6   n/a       0     17,656
+                (M1 to M5), sign-off pass
 ==============  ==================================  ============  =======  ====  =====  ========  ====  =========
 
 Size by tap count

@@ -96,5 +96,6 @@ dpd_taps3_meco,max_delays_ns,0.904
 dpd_taps3_meco,period_ns,0.904224
 dpd_taps3_meco,power_mw,74.062
 dpd_taps3_meco,setup_slack_ns,0.034286
+dpd_taps3_meco,synth_cells,53183
 dpd_taps3_meco,timed_endpoints,37686
 dpd_taps3_meco,wire_length_um,586673

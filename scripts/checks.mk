@@ -161,7 +161,8 @@ $(POWER_DIR)/obj/dpd_tb: $(BENCH_FILES) scripts/workload_trace.sv $(POWER_NETLIS
                          $(MACRO_MODELS) $(CHECK_DIR)/power.netlist
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	@echo "Building the testbench with value-change tracing on $(POWER_NETLIST)"
-	@$(call two_state_build,$(POWER_DIR),dpd_tb,$(addprefix -D,$(BENCH_DEFINES)) $(filter-out %.netlist,$^),trace)
+	@$(call two_state_build,$(POWER_DIR),dpd_tb,$(addprefix -D,$(BENCH_DEFINES)) $(addprefix -I,$(sort $(dir $(BENCH_FILES)))) \
+	  $(filter-out %.netlist,$^),trace)
 
 # The first run finds the windows, and each window then gets a run of its own.
 $(POWER_DIR)/full_load.vcd $(POWER_DIR)/idle.vcd &: $(POWER_DIR)/obj/dpd_tb

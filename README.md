@@ -12,23 +12,23 @@ Figures come from the working-copy runs of release 1.2: spares_01 for the three 
 
 | target | specification | `dpd` | `dpd_eco` | `dpd_meco` | `dpd_taps3` | `dpd_taps3_meco` | from |
 |---|---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | PASS, 29 passed | PASS, 28 passed | T3M_VERDICT | signoff, `--record` |
-| setup, func SS, TT, FF | zero or more at 904.224 ps (1,105.92 MHz) | +24.9, +189.8, +233.0 ps | +22.1, +187.9, +231.7 ps | +21.2, +187.9, +231.7 ps | +34.3, +184.5, +230.6 ps | T3M_SETUP | signoff, slack |
-| setup, shift SS | zero or more at 5 ns | +805.1 ps | +803.3 ps | +803.2 ps | +666.0 ps | T3M_SHIFT | signoff, slack |
-| hold, SS, TT, FF | zero or more, 8 ps uncertainty | +31.0, +17.5, +9.6 ps | +31.3, +17.8, +9.8 ps | +31.3, +17.8, +9.8 ps | +25.8, +13.7, +7.6 ps | T3M_HOLD | signoff, slack |
+| sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | PASS, 29 passed | PASS, 28 passed | PASS, 29 passed | signoff, `--record` |
+| setup, func SS, TT, FF | zero or more at 904.224 ps (1,105.92 MHz) | +24.9, +189.8, +233.0 ps | +22.1, +187.9, +231.7 ps | +21.2, +187.9, +231.7 ps | +34.3, +184.5, +230.6 ps | +34.3, +184.9, +230.8 ps | signoff, slack |
+| setup, shift SS | zero or more at 5 ns | +805.1 ps | +803.3 ps | +803.2 ps | +666.0 ps | +666.0 ps | signoff, slack |
+| hold, SS, TT, FF | zero or more, 8 ps uncertainty | +31.0, +17.5, +9.6 ps | +31.3, +17.8, +9.8 ps | +31.3, +17.8, +9.8 ps | +25.8, +13.7, +7.6 ps | +25.9, +13.8, +7.6 ps | signoff, slack |
 | late kit | no banned cell; an ECO changes at most 10% of instances | installed kit | 1 cell resized (0.00%), none banned | none banned | late kit from synthesis on, none banned | none banned | check-eco, check-banned |
-| metal-only change | base cells, pins, outline, clock tree held; aim: only M1 to M5 and V1 to V4 | | | 0 cells added, removed, resized or moved; 255 nets rerouted; masks M1 to M5, V1 to V4 | | T3M_FROZEN | signoff, frozen; `eco/mask_diff.py` |
+| metal-only change | base cells, pins, outline, clock tree held; aim: only M1 to M5 and V1 to V4 | | | 0 cells added, removed, resized or moved; 255 nets rerouted; masks M1 to M5, V1 to V4 | | 0 cells added, removed, resized or moved; 254 nets rerouted; masks M1 to M5, V1 to V4 | signoff, frozen; `eco/mask_diff.py` |
 | forward rate, latency, adaptation | 2 cycles per sample, at most 24 cycles, 4 cycles per sample | 2.000, 20, 4.000 | 2.000, 20, 4.000 | 2.000, 20, 4.000 | 2.000, 20, 4.000 | 2.000, 20, 4.000 | bench, `test=workload` |
-| testbench | all runs within 40 s; mutants 26 of 30 and 14 of 20; 90% of lines and branches | 0.96 s; 29/30, 18/20; 99.41%, 99.32% | 0.99 s; as `dpd` | 1.05 s; 29/30, 18/20; 99.43%, 99.34% | 1.17 s; 29/30, 16/20; 99.41%, 99.32% | T3M_BENCH | signoff, bench, mutants, coverage |
+| testbench | all runs within 40 s; mutants 26 of 30 and 14 of 20; 90% of lines and branches | 0.96 s; 29/30, 18/20; 99.41%, 99.32% | 0.99 s; as `dpd` | 1.05 s; 29/30, 18/20; 99.43%, 99.34% | 1.17 s; 29/30, 16/20; 99.41%, 99.32% | 1.37 s; 29/30, 16/20; 99.43%, 99.34% | signoff, bench, mutants, coverage |
 | outline | 1.5:1, 52% starting utilization; die at most 29,300 um² (`dpd`) and 32,800 um² (`dpd_taps3`) | 208.502 x 140.341 um (29,261 um²), 52.1% | same | same | 219.240 x 147.493 um (32,336 um²), 52.2% | same | signoff, goals; check-utilization |
 | routing layers | M1 to M7 signal, M8 and M9 power | held | held | held | held | held | signoff, routing |
-| skew | 80 ps at SS, TT, FF, macro clock pins included | 60.4, 51.2, 46.6 ps | 61.5, 52.2, 47.6 ps | DM_SKEW | 39.6, 31.4, 28.5 ps | T3M_SKEW | check-skew |
-| static IR drop | 2.5% per rail | VDD 0.94%, VSS 0.79% at 67.6 mW | 0.94%, 0.79% | 0.94%, 0.79% at 67.7 mW | 1.09%, 1.08% at 74.1 mW | T3M_IR | signoff, ir |
-| SLVT share | at most 32% of instances | 5.8% | 5.8% | DM_SLVT | 7.6% | T3M_SLVT | check-slvt |
-| idle power | at most 15% of full load | 8.6% | 8.6% | DM_IDLE | 8.0% | T3M_IDLE | check-idle-power |
+| skew | 80 ps at SS, TT, FF, macro clock pins included | 60.4, 51.2, 46.6 ps | 61.5, 52.2, 47.6 ps | 61.5, 52.2, 47.6 ps | 39.6, 31.4, 28.5 ps | 39.6, 31.4, 28.5 ps | check-skew |
+| static IR drop | 2.5% per rail | VDD 0.94%, VSS 0.79% at 67.6 mW | 0.94%, 0.79% | 0.94%, 0.79% at 67.7 mW | 1.09%, 1.08% at 74.1 mW | 1.09%, 1.08% at 74.1 mW | signoff, ir |
+| SLVT share | at most 32% of instances | 5.8% | 5.8% | 5.8% | 7.6% | 7.6% | check-slvt |
+| idle power | at most 15% of full load | 8.6% | 8.6% | 8.6% | 8.0% | 8.0% | check-idle-power |
 | scan | 16 chains at 200 MHz, every chain shifts | 7,272 flops, chains of 470 to 484 and 122 | same | same, spares taken stay in their chains | 8,870 flops, chains of 577 to 589 and 122 | same | check-scan |
-| size | about 50,000 instances (`dpd`); at most 125,000 at synthesis (`dpd_taps3`) | 41,826 synthesized, 47,540 placed | same | 41,925 synthesized (version 2), 47,540 placed | 53,039 synthesized, 62,039 placed | T3M_SIZE | signoff, size and placement |
-| spare pool | about 2% of the cells, version 2 drawn within reach with at least half left | 52 groups, 988 spares | same | 181 taken (18%), 807 left | 66 groups, 1,254 spares | T3M_SPARES | `eco/meco.tcl` |
+| size | about 50,000 instances (`dpd`); at most 125,000 at synthesis (`dpd_taps3`) | 41,826 synthesized, 47,540 placed | same | 41,925 synthesized (version 2), 47,540 placed | 53,039 synthesized, 62,039 placed | 53,183 synthesized (version 2), 62,039 placed | signoff, size and placement |
+| spare pool | about 2% of the cells, version 2 drawn within reach with at least half left | 52 groups, 988 spares | same | 181 taken (18%), 807 left | 66 groups, 1,254 spares | 178 taken (14%), 1,076 left | `eco/meco.tcl` |
 
 SRAM figures rest on the macros' typical-only views, so timing and power through them are estimates. The derivative's setup target is the specification's, zero or more; its repairs aim 15 ps above zero. `dpd_eco` keeps its own goal of 20 ps at SS.
 

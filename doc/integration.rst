@@ -60,7 +60,7 @@ Signal routing inside the block stops at M7, and M8 and M9 carry its supply mesh
 Clocks and resets
 -----------------
 
-``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` divided by two and its rising edges aligned with every other ``clk`` rising edge at the block's pins, because the block times paths between them as ordinary synchronous paths and has no synchronizers between them. The chip's tree balances the block's clock pins against its neighbours with the insertion delays below, from the clock pin to the registers and to the SRAM clock pins, on the extracted layout of run rebuild_02 (``make checks``, skew check). Each figure is taken midway between the early and the late arrival, so the block's own derate cancels out. The SRAM clock pins hang on the register tree, some earlier than the registers to save hold buffers and some later.
+``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` divided by two and its rising edges aligned with every other ``clk`` rising edge at the block's pins, because the block times paths between them as ordinary synchronous paths and has no synchronizers between them. The chip's tree balances the block's clock pins against its neighbours with the insertion delays below, from the clock pin to the registers and to the SRAM clock pins, on the extracted layout of run spares_01, the block of release 1.2 (``make checks``, skew check). Each figure is taken midway between the early and the late arrival, so the block's own derate cancels out. The SRAM clock pins hang on the register tree, some earlier than the registers to save hold buffers and some later.
 
 .. list-table::
    :header-rows: 1
@@ -72,37 +72,37 @@ Clocks and resets
      - SRAM clock pins: least, mean, largest (ps)
    * - ``clk``
      - SS
-     - 180.8, 195.8, 216.7
-     - 173.5, 213.0, 231.6
+     - 185.7, 200.4, 222.8
+     - 176.5, 215.8, 236.9
    * - ``clk``
      - TT
-     - 135.0, 148.4, 165.1
-     - 129.6, 162.3, 177.9
+     - 139.7, 152.1, 169.9
+     - 131.4, 164.4, 182.6
    * - ``clk``
      - FF
-     - 110.6, 123.2, 138.4
-     - 106.3, 135.5, 149.8
+     - 115.0, 126.6, 142.3
+     - 107.3, 137.1, 153.9
    * - ``axi_clk``
      - SS
-     - 199.9, 201.4, 202.5
+     - 195.3, 197.2, 198.6
      - none
    * - ``axi_clk``
      - TT
-     - 142.8, 143.7, 144.8
+     - 139.1, 141.1, 142.3
      - none
    * - ``axi_clk``
      - FF
-     - 110.5, 111.5, 112.5
+     - 107.8, 109.9, 111.1
      - none
 
-The mean arrivals of the two clocks at their registers differ by 5.6 ps at SS and 4.7 ps at TT, and by 11.7 ps at FF, so the chip may drive both pins from one balanced point.
+The mean arrivals of the two clocks at their registers differ by 3.2 ps at SS, 11.0 ps at TT and 16.7 ps at FF, so the chip may drive both pins from one balanced point.
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous and active low. The block synchronizes each in its own domain with plain flip-flops, so a reset is only seen while its clock runs. The logic behind a reset leaves it on the fourth rising edge of its own clock at which the pin is high, and a core reset needs ``rst_n`` low at one ``clk`` edge only. The testbench applies core resets of one to twelve ``clk`` cycles and AXI resets of ten ``axi_clk`` cycles, so hold ``axi_rst_n`` low for at least 10 cycles of ``axi_clk`` and ``rst_n`` for at least one ``clk`` edge, each with its clock running. Either reset can be applied alone, as the interface page describes.
 
 Power
 -----
 
-VDD and VSS enter on M9. The specification allows a static drop of 2.5% on each rail, and since the block's own drop adds to the chip grid's, the chip must keep its share of the drop to the block's supply pins within what is left of the chip budget. The sign-off of run rebuild_02 fed each rail at its ten M9 pin shapes with an ideal supply at 0.7 V and 67.4 mW, with 3 mW for each 256 x 64 macro and 4 mW for each 64 x 256 macro, and found the drops below.
+VDD and VSS enter on M9. The specification allows a static drop of 2.5% on each rail, and since the block's own drop adds to the chip grid's, the chip must keep its share of the drop to the block's supply pins within what is left of the chip budget. The sign-off of run spares_01, the block of release 1.2, fed each rail at its ten M9 pin shapes with an ideal supply at 0.7 V and 67.6 mW, with 3 mW for each 256 x 64 macro and 4 mW for each 64 x 256 macro, and found the drops below, with the same worst drops as release 1.1 (run rebuild_02).
 
 .. list-table::
    :header-rows: 1
@@ -114,14 +114,14 @@ VDD and VSS enter on M9. The specification allows a static drop of 2.5% on each 
      - left for the chip grid
    * - VDD
      - 6.55 mV (0.94%)
-     - 1.55 mV
+     - 1.56 mV
      - 1.56%, 10.9 mV
    * - VSS
      - 5.55 mV (0.79%)
-     - 1.21 mV
+     - 1.22 mV
      - 1.71%, 12.0 mV
 
-So the chip grid, from its supplies to the block's M9 pins, may drop at most 1.56% of the supply on VDD and 1.71% on VSS under the block's load. A slot that may also take the derivative ``dpd_taps3`` must keep to its smaller share, given at the end of this page. The ECO of run rebuild_02 gave the same drops to within 0.01 points.
+So the chip grid, from its supplies to the block's M9 pins, may drop at most 1.56% of the supply on VDD and 1.71% on VSS under the block's load. A slot that may also take the derivative ``dpd_taps3`` must keep to its smaller share, given at the end of this page. The late kit ECO and the metal-only change of release 1.2 (runs spares_01 and meco_01) gave the same drops to within 0.01 points.
 
 Test
 ----
@@ -242,7 +242,7 @@ The die is 219.240 x 147.493 um, 10.7 um wider and 7.2 um taller than the block'
      - M9
      - ten pin shapes each, over the whole block
 
-Insertion delays on the extracted layout of run taps3_route_03 (``make taps3-checks``, skew check), taken as for the block:
+Insertion delays on the extracted layout of run spares_01, the derivative of release 1.2 (``make taps3-checks``, skew check), taken as for the block:
 
 .. list-table::
    :header-rows: 1
@@ -254,34 +254,34 @@ Insertion delays on the extracted layout of run taps3_route_03 (``make taps3-che
      - SRAM clock pins: least, mean, largest (ps)
    * - ``clk``
      - SS
-     - 197.2, 210.9, 237.4
-     - 188.1, 234.7, 255.0
+     - 199.0, 215.8, 238.7
+     - 199.1, 221.7, 235.3
    * - ``clk``
      - TT
-     - 148.8, 160.4, 179.2
-     - 144.1, 178.2, 193.7
+     - 150.0, 164.3, 181.3
+     - 151.9, 168.0, 178.9
    * - ``clk``
      - FF
-     - 122.9, 133.4, 148.3
-     - 120.1, 147.6, 160.7
+     - 123.4, 136.8, 151.9
+     - 126.4, 139.1, 148.7
    * - ``axi_clk``
      - SS
-     - 215.6, 218.1, 219.6
+     - 206.3, 207.6, 208.5
      - none
    * - ``axi_clk``
      - TT
-     - 153.9, 156.7, 157.8
+     - 147.4, 148.6, 149.7
      - none
    * - ``axi_clk``
      - FF
-     - 119.1, 122.4, 123.4
+     - 114.7, 115.9, 117.1
      - none
 
-The mean arrivals of the two clocks at their registers differ by 7.2 ps at SS, 3.7 ps at TT and 11.0 ps at FF. The resets are as for the block: ``axi_rst_n`` low for at least 10 cycles of ``axi_clk`` and ``rst_n`` for at least one ``clk`` edge, each with its clock running.
+The mean arrivals of the two clocks at their registers differ by 8.2 ps at SS, 15.7 ps at TT and 20.9 ps at FF. The resets are as for the block: ``axi_rst_n`` low for at least 10 cycles of ``axi_clk`` and ``rst_n`` for at least one ``clk`` edge, each with its clock running.
 
 Scan keeps sixteen chains. In run spares_01, with the spare flops in, chains 0 to 14 hold 577 to 589 flops each on ``clk`` (8,748 together, 124 of them spares) and chain 15 holds the 114 AXI flops and 8 spares on ``axi_clk``, 8,870 flops in all. A full load or unload takes 589 shift cycles, 2.95 us at 200 MHz.
 
-The derivative draws 73.4 mW at the workload, against the block's 67.4 mW. The sign-off of run taps3_route_03 fed each rail at its ten M9 pin shapes as for the block and found:
+The derivative draws 74.1 mW at the workload, against the block's 67.6 mW (run spares_01, release 1.2). Its sign-off fed each rail at its ten M9 pin shapes as for the block and found the same worst drops as release 1.1 (run taps3_route_03):
 
 .. list-table::
    :header-rows: 1
@@ -293,11 +293,11 @@ The derivative draws 73.4 mW at the workload, against the block's 67.4 mW. The s
      - left for the chip grid
    * - VDD
      - 7.65 mV (1.09%)
-     - 1.67 mV
+     - 1.71 mV
      - 1.41%, 9.9 mV
    * - VSS
      - 7.54 mV (1.08%)
-     - 1.36 mV
+     - 1.39 mV
      - 1.42%, 10.0 mV
 
 The chip grid feeding a ``dpd_taps3`` may therefore drop at most 1.41% of the supply on VDD and 1.42% on VSS. A chip slot that may take either block is planned to the smaller of the two shares on each rail, which is the derivative's: 1.41% on VDD and 1.42% on VSS. The derivative keeps the block's grid pitches, because its drop still leaves the chip grid more than half of the 2.5%.

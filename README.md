@@ -117,7 +117,7 @@ The RTL is frozen at commit 41d7789. From there on it changes only for a reason 
 - The metal-only ECO takes spares within 50 um of where each cell belongs. The planned patch was about 100 gates; the final one has 177 cells, most of them in the registers' corner, where 40 um reached too few spares (refusals of one to three cells in trials).
 - The pool's groups hold 17 gates, not the dozen of the plan, with more NOR2 and XOR cells, because the first change needs them; they stay at 2% of the cells.
 - The sign-off's lock check is not applicable in a clean checkout, since it compares the limits with a locked copy that is not part of the repository. It passed in every working-copy sign-off named above, so a release run counts one check fewer (the record check, applicable there, counts one more).
-- The sign-off's DRC runs the kit's deck on a fifth of the die's 10 um windows in each draw (63 of 315 for `dpd` and its ECO levels, 66 of 330 for `dpd_taps3` and its ECO). The runs above ran the default draw on each layout. No draw covers the whole die, so DRC is not proved everywhere. Release 1.1's layouts also passed a second draw (`--seed 11`) and the derivative a third (`--seed 23`); the new layouts have had only the default draw.
+- The sign-off's DRC runs the kit's deck on a fifth of the die's 10 um windows in each draw (63 of 315 for `dpd` and its ECO levels, 66 of 330 for `dpd_taps3` and its ECO). The runs above ran the default draw on each layout. No draw covers the whole die, so DRC is not proved everywhere. A second draw (`--seed 11`, `signoff run ... --only drc --seed 11`) also passed on both metal-only layouts (`dpd_meco`, 63 windows; `dpd_taps3_meco`, 66 windows), whose lower metals are the only ones that differ from their bases. Release 1.1's layouts had passed the seed 11 draw too, and the derivative a third (`--seed 23`).
 - The derivative's global route keeps 10% of M6 in reserve against the block's 15%. With 15% it ended two or three tracks over the reserve at gcells beside the macros, with free tracks, in every floorplan tried ([runs/taps3_route_02.rst](runs/taps3_route_02.rst)).
 - The sign-off's `rtl` check is not a full proof on its own (see above); the direct proofs of the base netlists and the two-step proof of the metal-only levels are.
 - Mutants: every draw meets the bars. The survivors below were argued by reading the RTL; none is a formal proof, and the sign-off's own proof left each undecided. Three of them show at a port, but only in an outcome that the interface leaves free.

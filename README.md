@@ -76,7 +76,7 @@ The spares change detailed placement, scan stitching and the clock tree, so none
 
 ### How the netlists are proved equal to the RTL
 
-Each routed base netlist is proved equal to the RTL directly by `make equiv-route` (and `equiv-eco`, `taps3-equiv-route`), which `make signoff` runs: a full proof by the equivalence tool, with `scan_en` held at 0, the scan outputs taken off both sides and the macros compared at their pins. The spare cells are in these netlists and do not disturb the proof. `make equiv` gives the same proof for the placed netlist in CI. The sign-off's `equiv` check proves each routed netlist equal to its synthesized one, register by register, also a full proof. The sign-off's `rtl` check compares the routed netlist with the RTL by proof where its proof closes and over 20,000 random cycles elsewhere (for `dpd` 946 of 7,235 register next states rest on the random cycles), so that check alone is not a full proof.
+Each routed base netlist is proved equal to the RTL directly by `make equiv-route` (and `equiv-eco`, `taps3-equiv-route`), which `make signoff` runs: a full proof by the equivalence tool, with `scan_en` held at 0, the scan outputs taken off both sides and the macros compared at their pins. The spare cells are in these netlists and do not disturb the proof. `make equiv` gives the same proof for the placed netlist in CI. The sign-off's `equiv` check proves each routed netlist equal to its synthesized one, register by register, also a full proof. The sign-off's `rtl` check compares the routed netlist with the RTL by proof where its proof closes and over 20,000 random cycles elsewhere (943 of 7,226 register next states for `dpd`, 1,355 of 8,810 for `dpd_taps3` and 946 of 7,235 for `dpd_meco` rest on the random cycles), so that check alone is not a full proof.
 
 The metal-only levels are proved in two full steps: `make equiv-meco` (and `taps3-equiv-meco`) proves the patched RTL equal to its synthesized netlist with the equivalence tool, and the sign-off's `equiv` check proves that netlist equal to the routed ECO netlist, register by register (7,235 of 7,235 registers and 75 of 75 outputs for `dpd_meco`). A direct proof of the routed ECO netlist against the patched RTL was tried with the equivalence tool and stayed INCONCLUSIVE in modes replace, reset and settled, because it found no relation between the registers; see the open items.
 

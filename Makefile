@@ -48,7 +48,7 @@ ROUTE_DIR = $(BUILD_DIR)/route
 ROUTED_DEF = $(ROUTE_DIR)/$(DESIGN_TOP).def
 EQUIV_DIR = $(BUILD_DIR)/equivalence
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
        WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
        SYNTH_NETLIST=$(CURDIR)/$(SYNTH_NETLIST) \
@@ -197,21 +197,26 @@ signoff-timing: $(ROUTED_DEF)
 # metal-only change dpd_meco) and the derivative (dpd_taps3 and dpd_taps3_meco)
 # run side by side, each sign-off at four threads, so that the whole run fits
 # in about four hours. The utilization check reads the placed DEF, which the
-# routed layout does not need, so it is built here too.
+# routed layout does not need, so it is built here too. Each product's steps
+# run one after another, in sub-makes at -j 1, and every call of the flow's
+# Makefile runs at -j 1 (see ORFS above), because its do- targets have no
+# prerequisites between them and race under a job server: the first release
+# 1.2 attempt streamed the ECO's GDS before its final DEF was written.
 .PHONY: signoff-block
 
 signoff: latekit v2
 	$(MAKE) -j 2 signoff-block signoff-taps3
 
-signoff-block: $(ROUTED_DEF) $(PLACED_DEF)
+signoff-block:
+	$(MAKE) -j 1 route place
 	signoff run signoff/dpd.toml --out $(BUILD_DIR)/signoff_full -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) checks paths equiv-route
-	$(MAKE) eco
+	$(MAKE) -j 1 checks paths equiv-route
+	$(MAKE) -j 1 eco
 	signoff run signoff/dpd_eco.toml --out $(BUILD_DIR)/signoff_eco -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) checks-eco paths-eco equiv-eco
-	$(MAKE) signoff-meco
-	$(MAKE) views views-eco
-	$(MAKE) unit-image meco-image
+	$(MAKE) -j 1 checks-eco paths-eco equiv-eco
+	$(MAKE) -j 1 signoff-meco
+	$(MAKE) -j 1 views views-eco
+	$(MAKE) -j 1 unit-image meco-image
 
 # Cell counts at both accepted sizes of the tap array
 counts:

@@ -18,7 +18,7 @@ taps3-%: $(LATEKIT_DIR)/summary.txt
 
 # Whole sign-off, own checks, path reports, views and picture
 signoff-taps3: $(LATEKIT_DIR)/summary.txt
-	$(TAPS3_MAKE) route place
+	$(TAPS3_MAKE) -j 1 route place
 	signoff run signoff/dpd_taps3.toml --out $(TAPS3_BUILD_DIR)/signoff_full -j 4 $(SIGNOFF_FLAGS)
-	$(TAPS3_MAKE) checks paths equiv-route views unit-image
-	$(TAPS3_MAKE) signoff-meco meco-image
+	$(TAPS3_MAKE) -j 1 checks paths equiv-route views unit-image
+	$(TAPS3_MAKE) -j 1 signoff-meco meco-image

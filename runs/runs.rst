@@ -52,6 +52,10 @@ spares_01   spare cells, 52 groups; the late    GDS           +24.9    0        
 meco_01     interface version 2 on the ECO's    GDS           +21.2    0          +9.8   n/a       0     15,696
             base, metal-only (M1 to M5),
             sign-off pass
+rebuild_04  release run of release 1.2, the     GDS           +24.9    0          +9.6   0         0     15,696
+            five databases from a clean clone;
+            a first attempt stopped at the
+            ECO's GDS
 ==========  ==================================  ============  =======  =========  =====  ========  ====  =========
 
 Each run has a record beside this file.
@@ -80,6 +84,9 @@ spares_01       spare cells, 66 groups, sign-off    GDS           +34.3    0    
                 pass
 meco_02         interface version 2, metal-only     GDS           +34.3    0     +7.6   n/a       0     17,656
                 (M1 to M5), sign-off pass
+rebuild_04      release run, the derivative and     GDS           +34.3    0     +7.6   0         0     17,656
+                its metal-only level rebuilt from
+                a clean clone
 ==============  ==================================  ============  =======  ====  =====  ========  ====  =========
 
 Size by tap count

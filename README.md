@@ -8,7 +8,7 @@ The routed block of run spares_01, drawn by `make unit-image` without its wiring
 
 ## Targets and results
 
-Figures come from the working-copy runs of release 1.2: spares_01 for the three bases ([runs/spares_01.rst](runs/spares_01.rst)), meco_01 for `dpd_meco` ([runs/meco_01.rst](runs/meco_01.rst)) and meco_02 for `dpd_taps3_meco` ([runs/meco_02.rst](runs/meco_02.rst)), each a whole sign-off with `--record` and the project's own checks, from commits d29ad09 (bases) and ef55fd4 (both metal-only changes). Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Sign-off figures are from the `signoff` command; the others from the project's own checks (`make checks`, `checks-eco`, `checks-meco`, `taps3-checks`, `taps3-checks-meco`). Every count of passed checks is from these runs, where the lock check applies.
+Figures come from the working-copy runs of release 1.2: spares_01 for the three bases ([runs/spares_01.rst](runs/spares_01.rst)), meco_01 for `dpd_meco` ([runs/meco_01.rst](runs/meco_01.rst)) and meco_02 for `dpd_taps3_meco` ([runs/meco_02.rst](runs/meco_02.rst)), each a whole sign-off with `--record` and the project's own checks, from commits d29ad09 (bases) and ef55fd4 (both metal-only changes). The release run rebuild_04 ([runs/rebuild_04.rst](runs/rebuild_04.rst)), from commit 7f38090, gave the same five routed layouts byte for byte and the same figures. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Sign-off figures are from the `signoff` command; the others from the project's own checks (`make checks`, `checks-eco`, `checks-meco`, `taps3-checks`, `taps3-checks-meco`). Every count of passed checks is from these runs, where the lock check applies.
 
 | target | specification | `dpd` | `dpd_eco` | `dpd_meco` | `dpd_taps3` | `dpd_taps3_meco` | from |
 |---|---|---|---|---|---|---|---|
@@ -34,7 +34,7 @@ SRAM figures rest on the macros' typical-only views, so timing and power through
 
 ## Release 1.2
 
-Release 1.2 is a new full base set with spare cells, and interface version 2 on both production databases as a metal-only change. It holds five databases, each with the views below. The three bases and both metal-only levels have SIGNOFF PASS with `--record` and pass their own checks and proofs in the working-copy runs above. The release run itself, `make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder (run rebuild_04), has not been made yet, so release 1.2 has no release commit.
+Release 1.2 is a new full base set with spare cells, and interface version 2 on both production databases as a metal-only change. It holds five databases, each with the views below. Release 1.2 is built from commit 7f38090 by the release run rebuild_04 ([runs/rebuild_04.rst](runs/rebuild_04.rst)): `make signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder built all five databases in 2 h 5 min, and each had SIGNOFF PASS in release mode (`dpd` 28 passed, `dpd_eco` 29, `dpd_meco` 29, `dpd_taps3` 28, `dpd_taps3_meco` 29), CHECKS PASS, the equivalence proofs EQUIVALENT and VIEWS PASS, with ECO BOUNDS PASS on the three ECO levels. Every routed DEF is byte for byte that of the working-copy runs above, and the GDS files differ from theirs only in the dates of their headers. [runs/signoff_rebuild_04.txt](runs/signoff_rebuild_04.txt) has each check's verdict. A first attempt, from commit d409878, stopped after 56 minutes because two steps of the flow's Makefile raced under make's job server; commit 7f38090 runs them in order.
 
 | database | what it is | replaces |
 |---|---|---|
@@ -103,7 +103,7 @@ The RTL is frozen at commit 41d7789. From there on it changes only for a reason 
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | flow settings and scripts: floorplan, power grid, scan insertion and stitching, placement, clock trees, routing, hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, the synthesis script among them |
-| `scripts/` | the project's own checks, path reports and pictures |
+| `scripts/` | the project's own checks, path reports and pictures; `signoff_quote.py` writes the sign-off excerpts of a release run and `gds_compare.py` compares two GDS files apart from their dates |
 | `eco/` | the late kit update, its ECO script and the ECO's bounds check; interface version 2 as patches (`eco/v2/`) and the metal-only ECO |
 | `signoff/` | sign-off configurations of the five levels, and the locked limits |
 | `doc/` | [specification](doc/specification.rst) with floorplan and clocking, [interface](doc/interface.rst), [integration notes](doc/integration.rst), [late kit update](doc/late_kit.rst), [design review](doc/design_review.rst) |
@@ -112,7 +112,6 @@ The RTL is frozen at commit 41d7789. From there on it changes only for a reason 
 
 ## Open items
 
-- Release 1.2 has no release run yet. `make signoff SIGNOFF_FLAGS=--release` from a clean clone (run rebuild_04) must build and sign off the five databases and is planned for about four hours; the figures above come from the working-copy runs named at the top.
 - The direct proof of each routed metal-only netlist against the patched RTL stayed INCONCLUSIVE in the equivalence tool (modes replace, reset with a 23-minute search, and settled), since it found no relation between the registers. The two-step proof above stands in for it: both of its steps are full proofs, and the gate-level simulation of the version 2 bench on the routed netlist passed in the sign-off (24 of 24 items).
 - The metal-only ECO takes spares within 50 um of where each cell belongs. The planned patch was about 100 gates; the final one has 177 cells, most of them in the registers' corner, where 40 um reached too few spares (refusals of one to three cells in trials).
 - The pool's groups hold 17 gates, not the dozen of the plan, with more NOR2 and XOR cells, because the first change needs them; they stay at 2% of the cells.

@@ -63,7 +63,7 @@ Skew, SS, TT, FF                  (as the block)               61.5, 52.2, 47.6 
 ``dpd_taps3``                     rebuild_03                   spares_01
 ================================  ===========================  ===========================
 Setup, func SS, TT, FF            +34.0, +169.7, +222.4 ps     +34.3, +184.5, +230.6 ps
-Setup, shift SS                   +721.2 ps                    +666.0 ps
+Setup, shift SS                   +721.2 ps                    +665.9 ps
 Hold, SS, TT, FF                  +27.4, +16.9, +9.7 ps        +25.8, +13.7, +7.6 ps
 Cell area (standard cells)        8,545.7 um²                  8,804.5 um²
 Power at the workload (TT)        73.44 mW                     74.08 mW

@@ -14,7 +14,7 @@ Figures come from the working-copy runs of release 1.2: spares_01 for the three 
 |---|---|---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | PASS, 29 passed | PASS, 28 passed | PASS, 29 passed | signoff, `--record` |
 | setup, func SS, TT, FF | zero or more at 904.224 ps (1,105.92 MHz) | +24.9, +189.8, +233.0 ps | +22.1, +187.9, +231.7 ps | +21.2, +187.9, +231.7 ps | +34.3, +184.5, +230.6 ps | +34.3, +184.9, +230.8 ps | signoff, slack |
-| setup, shift SS | zero or more at 5 ns | +805.1 ps | +803.3 ps | +803.2 ps | +666.0 ps | +666.0 ps | signoff, slack |
+| setup, shift SS | zero or more at 5 ns | +805.1 ps | +803.3 ps | +803.2 ps | +665.9 ps | +665.9 ps | signoff, slack |
 | hold, SS, TT, FF | zero or more, 8 ps uncertainty | +31.0, +17.5, +9.6 ps | +31.3, +17.8, +9.8 ps | +31.3, +17.8, +9.8 ps | +25.8, +13.7, +7.6 ps | +25.9, +13.8, +7.6 ps | signoff, slack |
 | late kit | no banned cell; an ECO changes at most 10% of instances | installed kit | 1 cell resized (0.00%), none banned | none banned | late kit from synthesis on, none banned | none banned | check-eco, check-banned |
 | metal-only change | base cells, pins, outline, clock tree held; aim: only M1 to M5 and V1 to V4 | | | 0 cells added, removed, resized or moved; 255 nets rerouted; masks M1 to M5, V1 to V4 | | 0 cells added, removed, resized or moved; 254 nets rerouted; masks M1 to M5, V1 to V4 | signoff, frozen; `eco/mask_diff.py` |

@@ -25,6 +25,7 @@ RTL_FILES := $(call design_field,files)
 RTL_INCLUDES := $(call design_field,inc)
 RTL_PARAMETERS := $(if $(TAPS),TAPS=$(TAPS))
 FUNC_SDC = constraints/dpd_func.sdc
+SYNTH_SDC ?= $(FUNC_SDC)
 
 # Kit views at the slow corner, macros last
 STDCELL_GROUPS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
@@ -72,7 +73,7 @@ all: place
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(KIT_FILES)
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(KIT_FILES)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	@echo "Synthesis of $(DESIGN_TOP) $(RTL_PARAMETERS) into $(SYNTH_NETLIST)"
 	@$(synthesize)
@@ -269,3 +270,6 @@ endif
 
 # The derivative at three taps
 include flow/taps3.mk
+
+# The faster speed grade
+include flow/fast.mk

@@ -3,8 +3,11 @@
 # Clocks
 # axi_clk is divided by two from the core clock outside the block. Its period is
 # written as exactly twice the core period, so that the timer sees coincident
-# rising edges and times every crossing as one 904 ps cycle.
-set clk_period 904.224
+# rising edges and times every crossing as one core cycle. A speed grade sets
+# clk_period before it reads this file.
+if {![info exists clk_period]} {
+    set clk_period 904.224
+}
 set axi_period [expr {2 * $clk_period}]
 create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2}]] [get_ports clk]
 create_clock -name axi_clk -period $axi_period -waveform [list 0 [expr {$axi_period / 2}]] [get_ports axi_clk]
@@ -84,5 +87,5 @@ set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[15]}]
 # synchronizer absorbs any arrival time.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
-set_max_delay 904 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay [expr {floor($clk_period)}] -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,7 +1,11 @@
 # Scan shift mode of dpd, in ps and fF
 
 # Clocks
-# The tester drives both clock ports with the same 200 MHz shift clock.
+# The tester drives both clock ports with the same 200 MHz shift clock. The
+# reset bound below still follows the functional core period.
+if {![info exists clk_period]} {
+    set clk_period 904.224
+}
 set shift_period 5000
 create_clock -name clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports clk]
 create_clock -name axi_clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports axi_clk]
@@ -62,5 +66,5 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 # synchronizer absorbs any arrival time.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
-set_max_delay 904 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay [expr {floor($clk_period)}] -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -40,7 +40,7 @@ MACRO_MASTERS = $(call json_value," ".join(design["macros"]))
 BENCH_DEFINES = $(call json_value," ".join(design["bench"].get("defines") or []))
 
 .PHONY: FORCE checks checks-bad check-scan check-reset check-utilization check-skew check-slvt \
-        check-idle-power check-banned paths
+        check-idle-power check-banned paths path-groups
 
 # Fails unless the file $(1) exists, naming the check $(2)
 define require
@@ -274,3 +274,17 @@ checks-bad:
 	$(call expect_failure,stopped-clock,$(STOPPED_CLOCK_CASE),IDLE POWER FAIL: a clock in the traces does not run)
 	$(call expect_failure,banned,$(BANNED_CASE),BANNED CELLS FAIL: 30.00%)
 	$(call expect_failure,eco-bounds,$(ECO_BOUNDS_CASE),ECO BOUNDS FAIL: 3 faults)
+
+# Worst setup slack at SS by group of endpoints, with the port paths that pass
+# logic before their first register, for the run records, not a check
+PATH_GROUP_SLACK ?= 90
+
+path-groups:
+	$(call require,$(PATH_LAYOUT),PATH GROUPS)
+	@mkdir -p $(PATHS_DIR)
+	@PATH_CORNER=SS PATH_LIB_FILES="$(SLOW_LIB_FILES)" PATH_LEF_FILES="$(LEF_FILES)" PATH_LAYOUT=$(PATH_LAYOUT) \
+	  PATH_SPEF=$(FINAL_SPEF) PATH_SDC=$(FUNC_SDC) PATH_EXTRACTED_SPEF=$(PATHS_DIR)/SS_groups.spef \
+	  PATH_GROUP_SLACK=$(PATH_GROUP_SLACK) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run_timer,scripts/path_groups.tcl) > $(PATHS_DIR)/groups_SS.rpt 2>&1; \
+	grep -q '^GROUPS DONE' $(PATHS_DIR)/groups_SS.rpt || { tail -5 $(PATHS_DIR)/groups_SS.rpt; exit 1; }
+	@echo "$(PATHS_DIR)/groups_SS.rpt"

@@ -25,7 +25,7 @@ define synthesize
 	RTL_FILES="$(RTL_FILES)" \
 	RTL_INCLUDES="$(RTL_INCLUDES)" \
 	RTL_PARAMETERS="$(RTL_PARAMETERS)" \
-	SDC_FILE=$(FUNC_SDC) \
+	SDC_FILE=$(SYNTH_SDC) \
 	SIGNOFF_SDC_DIR=$(SIGNOFF_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)

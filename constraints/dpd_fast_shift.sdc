@@ -1,0 +1,3 @@
+# Scan shift mode of dpd_fast: the block's constraints, reset bound at 1,228.80 MHz
+set clk_period 813.802
+source [file join [file dirname [info script]] dpd_shift.sdc]

@@ -97,7 +97,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_CONFIG) flow/config.mk
 place: $(PLACED_DEF)
 
 $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/detail_place_prepare.tcl flow/spare_cells.tcl \
-                                         flow/repair_place.tcl
+                                         flow/repair_place.tcl flow/lvt_first.tcl
 	$(ORFS) do-place do-3_6_place_repair_timing
 
 $(PLACED_DEF): $(RESULTS)/3_6_place_repair_timing.odb flow/place_report.tcl $(FUNC_SDC)
@@ -110,7 +110,7 @@ $(PLACED_DEF): $(RESULTS)/3_6_place_repair_timing.odb flow/place_report.tcl $(FU
 # the timing repair on the legal placement, so the repaired placement goes there.
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb flow/cts_prepare.tcl flow/cts_finish.tcl \
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb flow/cts_prepare.tcl flow/cts_finish.tcl flow/lvt_first.tcl \
                       flow/hold_buffers.tcl $(FUNC_SDC)
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(ORFS_CORNERS) do-cts
@@ -119,7 +119,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb flow/cts_prepare.tc
 # Global route, with repair on its parasitics, then detailed route and fill
 grt: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route_layers.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route_layers.tcl flow/lvt_first.tcl
 	$(ORFS_CORNERS) do-5_1_grt
 	$(call stage_def,5_1_grt)
 
@@ -236,7 +236,7 @@ latekit-cost:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(PLACE_DIR) $(ROUTE_DIR) $(EQUIV_DIR) $(BUILD_DIR)/taps3 $(BUILD_DIR)/taps2 $(BUILD_DIR)/full_kit \
 	  $(BUILD_DIR)/checks $(BUILD_DIR)/check_cases $(BUILD_DIR)/checks_eco $(ECO_DIR) $(LATEKIT_DIR) $(BUILD_DIR)/views \
-	  $(TAPS3_BUILD_DIR) $(BUILD_DIR)/v2 $(BUILD_DIR)/dpd_meco $(BUILD_DIR)/dpd_taps3_meco
+	  $(TAPS3_BUILD_DIR) $(BUILD_DIR)/v2 $(BUILD_DIR)/dpd_meco $(BUILD_DIR)/dpd_taps3_meco $(FAST_BUILD_DIR)
 
 # The project's own checks, which read the variables above
 include scripts/checks.mk

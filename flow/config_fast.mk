@@ -6,3 +6,8 @@ include $(dir $(DESIGN_CONFIG))config.mk
 
 export SDC_FILE = $(FAST_SDC_FILE)
 export DPD_SDC = $(SDC_FILE)
+
+# Timing repair
+# Every setup repair first runs with SLVT logic barred, and takes SLVT only
+# for the paths that still fail (flow/lvt_first.tcl).
+export REPAIR_LVT_FIRST = 1

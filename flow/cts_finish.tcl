@@ -384,6 +384,10 @@ puts "Port buffers put back: [llength $port_buffers]"
 estimate_parasitics -placement
 
 # Timing repair
+if {[env_var_equals REPAIR_LVT_FIRST 1]} {
+  source [file join [file dirname [info script]] lvt_first.tcl]
+  repair_setup_lvt_first repair_timing_helper
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 source [file join [file dirname [info script]] hold_buffers.tcl]

@@ -10,3 +10,8 @@ if {[info exists ::env(M6_ADJUSTMENT)]} {
 }
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+if {[env_var_equals REPAIR_LVT_FIRST 1]} {
+  source [file join [file dirname [info script]] lvt_first.tcl]
+  lvt_first_wrap_helper
+}

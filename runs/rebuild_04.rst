@@ -158,3 +158,74 @@ and ``meco-image`` are byte for byte ``spares_01_units.png``,
 
 Nothing failed to reproduce. Not compared: the checks' own run times, and the
 path reports, which were only read for their worst paths.
+
+Release contents
+----------------
+
+``make signoff`` builds all of the release from a clean checkout and runs the
+five sign-offs and all own checks, proofs and views, the block and the
+derivative side by side. Each database comes with these views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - view
+     - ``dpd``, ``dpd_eco``, ``dpd_meco``
+     - ``dpd_taps3``, ``dpd_taps3_meco``
+   * - GDS, LEF, netlist, SDC
+     - ``make views``, ``views-eco``, ``views-meco`` into ``build/views/dpd/``, ``dpd_eco/``, ``dpd_meco/`` (``dpd.gds``, ``dpd.lef``, ``dpd.v``, ``dpd.sdc``)
+     - ``make taps3-views``, ``taps3-views-meco`` into ``build/views/dpd_taps3/``, ``dpd_taps3_meco/`` (``dpd_taps3.gds`` and so on)
+   * - Liberty, functional and scan shift, at SS, TT and FF
+     - ``dpd_func_<corner>.lib``, ``dpd_shift_<corner>.lib``, the ECO levels timed with the late kit
+     - ``dpd_taps3_func_<corner>.lib``, ``dpd_taps3_shift_<corner>.lib``, late kit
+   * - SPEF at SS, TT and FF
+     - ``dpd_<corner>.spef``
+     - ``dpd_taps3_<corner>.spef``
+   * - the chip's derates for the models
+     - ``dpd_derate.tcl``
+     - ``dpd_taps3_derate.tcl``
+   * - routed database and DEF
+     - ``build/route/``, ``build/eco/``, ``build/dpd_meco/route/``
+     - ``build/dpd_taps3/route/``, ``build/dpd_taps3_meco/route/``
+
+The release holds these parts of the repository:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - part
+     - files
+   * - RTL and testbench
+     - ``rtl/*.sv``, with the derivative's top ``rtl/dpd_taps3.sv``, and ``tb/dpd_tb.sv`` with the reference model ``tb/dpd_model.sv``, runs listed in ``design.json`` and ``design_taps3.json``
+   * - interface version 2
+     - patches to the RTL, model and testbench in ``eco/v2/``, applied to a copy in ``build/v2/`` by ``make v2`` (``eco/v2.mk``), runs listed in ``design_meco.json`` and ``design_taps3_meco.json``, and the patch at gate level in ``eco/v2/patch.tcl``
+   * - constraints by mode
+     - ``constraints/dpd_func.sdc``, ``constraints/dpd_shift.sdc``, for every level
+   * - synthesis
+     - ``tools/synth.tcl``, called from ``tools/tools.mk``
+   * - scan
+     - ``flow/scan_replace.tcl`` (scan flops after the floorplan), ``flow/scan_stitch.tcl`` (chains by location)
+   * - floorplan and power grid
+     - ``flow/floorplan.tcl``, ``flow/pdn.tcl``, settings in ``flow/config.mk`` and, for the derivative, ``flow/config_taps3.mk``
+   * - placement and spares
+     - ``flow/detail_place_prepare.tcl``, ``flow/spare_cells.tcl``, ``flow/repair_place.tcl``
+   * - clock tree
+     - ``flow/cts_prepare.tcl``, ``flow/cts_finish.tcl``, ``flow/hold_buffers.tcl``
+   * - routing and final views
+     - ``flow/global_route_layers.tcl``, ``flow/final_prepare.tcl``, ``flow/final_timing.tcl``
+   * - late kit and ECO
+     - ``eco/latekit.py``, ``eco/eco.tcl``, ``eco/check_eco.py``, ``eco/eco.mk``
+   * - metal-only ECO
+     - ``eco/meco.tcl`` (binding to spares), ``eco/meco_route.tcl`` (routing of the changed nets), ``eco/meco_splice.py``, ``eco/meco_load.tcl``, ``eco/mask_diff.py``, ``eco/meco.mk``
+   * - derivative
+     - ``flow/taps3.mk`` (its make targets), ``flow/config_taps3.mk``
+   * - hand-off views
+     - ``flow/views.mk`` and ``flow/views_*.tcl``
+   * - sign-off
+     - ``signoff/dpd.toml``, ``dpd_eco.toml``, ``dpd_meco.toml``, ``dpd_taps3.toml``, ``dpd_taps3_meco.toml``, the locked limits ``signoff/*.limits.toml``
+   * - own checks
+     - ``scripts/checks.mk`` and the scripts it runs, bad cases in ``tests/cases/``
+   * - release run tools
+     - ``scripts/signoff_quote.py`` (the sign-off excerpts of a release run) and ``scripts/gds_compare.py`` (two GDS files compared apart from their dates)

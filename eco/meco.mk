@@ -92,9 +92,8 @@ paths-meco:
 
 # The patched RTL against its synthesized netlist, by the proof of make equiv.
 # The sign-off's equiv then proves the routed ECO netlist equal to that
-# netlist, register by register. The equivalence tool found no relation
-# between the registers of the routed ECO netlist and the patched RTL directly
-# (in modes replace, reset and settled), so the proof goes in these two steps.
+# netlist, register by register. These two steps stand beside the direct proof
+# below, which needs the ECO's binding of registers to spare flops.
 equiv-meco: meco-synth
 	$(MECO_MAKE) equiv-meco-proof
 
@@ -104,6 +103,51 @@ equiv-meco-proof: EQUIV_DIR = $(MECO_DIR)/equivalence
 equiv-meco-proof: SYNTH_DIR = $(MECO_DIR)/synth
 equiv-meco-proof:
 	$(prove_equivalence)
+
+# The routed ECO netlist against the patched RTL in one proof, the job of make
+# equiv with the register ladder of the patched RTL's synthesis put onto the
+# routed netlist. Each register of version 2 goes on the spare flop that the
+# ECO bound to it. The synthesis is taken as it stands (make meco-synth makes
+# it) and not rerun. The tool believes nothing in its hints, so a stale ladder
+# can stop the proof but not pass it.
+.PHONY: equiv-meco-direct equiv-meco-direct-proof check-meco-direct-mutant
+
+MECO_DIRECT_NETLIST ?= $(MECO_DIR)/route/$(DESIGN_TOP).v
+MECO_DIRECT_DIR ?= $(MECO_DIR)/equivalence_direct
+MECO_DIRECT_HINTS = $(MECO_DIRECT_DIR)_hints
+
+equiv-meco-direct: v2 $(MECO_DIRECT_NETLIST) $(MECO_DIR)/synth/stages/ladder.txt $(MECO_DIR)/route/used_spares.txt
+	rm -rf $(MECO_DIRECT_HINTS) && mkdir -p $(MECO_DIRECT_HINTS)
+	cp -r $(MECO_DIR)/synth/stages $(MECO_DIRECT_HINTS)/stages
+	python3 eco/meco_ladder.py --ladder $(MECO_DIR)/synth/stages/ladder.txt --netlist $(MECO_DIRECT_NETLIST) \
+	  --spares $(MECO_DIR)/route/used_spares.txt --prefix "$(UNIT_PREFIX)" --out $(MECO_DIRECT_HINTS)/stages/ladder.txt
+	$(MECO_MAKE) equiv-meco-direct-proof
+
+equiv-meco-direct-proof: EQUIV_NETLIST = $(MECO_DIRECT_NETLIST)
+equiv-meco-direct-proof: EQUIV_DIR = $(MECO_DIRECT_DIR)
+equiv-meco-direct-proof: SYNTH_DIR = $(MECO_DIRECT_HINTS)
+equiv-meco-direct-proof:
+	$(prove_equivalence)
+
+# The direct proof must fail on a copy of the routed netlist in which the XOR
+# of read data bit 0 (data_new0) is an XNOR
+MECO_MUTANT_DIR = $(MECO_DIR)/mutant
+MECO_MUTANT_GATE = data_new0
+
+check-meco-direct-mutant:
+	@mkdir -p $(MECO_MUTANT_DIR)
+	@spare=$$(awk -F'\t' '$$2 == "$(MECO_MUTANT_GATE)" {print $$1}' $(MECO_DIR)/route/used_spares.txt); \
+	  sed -E "s/^( +)XOR2(x[0-9p]+_ASAP7_75t_[A-Z]+ $$spare )/\1XNOR2\2/" $(MECO_DIR)/route/$(DESIGN_TOP).v \
+	  > $(MECO_MUTANT_DIR)/$(DESIGN_TOP).v
+	@test "$$(diff $(MECO_DIR)/route/$(DESIGN_TOP).v $(MECO_MUTANT_DIR)/$(DESIGN_TOP).v | grep -c '^>')" = 1 || \
+	  (echo "MECO DIRECT MUTANT FAIL: no single XOR cell holds $(MECO_MUTANT_GATE)"; exit 1)
+	@if $(MAKE) --no-print-directory equiv-meco-direct MECO_DIRECT_NETLIST=$(MECO_MUTANT_DIR)/$(DESIGN_TOP).v \
+	    MECO_DIRECT_DIR=$(MECO_MUTANT_DIR)/equivalence; then \
+	  echo "MECO DIRECT MUTANT FAIL: the proof passed with $(MECO_MUTANT_GATE) made an XNOR"; exit 1; \
+	fi
+	@grep 'Verdict: NOT-EQUIVALENT' $(MECO_MUTANT_DIR)/equivalence/equivalence.log || \
+	  (echo "MECO DIRECT MUTANT FAIL: the proof stopped without finding a difference"; exit 1)
+	@echo "MECO DIRECT MUTANT PASS"
 
 views-meco: $(MECO_DIR)/route/$(DESIGN_TOP).def
 	$(MAKE) --no-print-directory views VIEWS_NAME=$(notdir $(MECO_DIR)) VIEWS_ODB=$(MECO_RESULTS)/6_final.odb \
@@ -117,7 +161,7 @@ MECO_SIGNOFF_CONFIG ?= signoff/dpd_meco.toml
 
 signoff-meco: meco meco-synth
 	signoff run $(MECO_SIGNOFF_CONFIG) --out $(MECO_DIR)/signoff_full -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks-meco paths-meco equiv-meco views-meco
+	$(MAKE) --no-print-directory checks-meco paths-meco equiv-meco equiv-meco-direct views-meco
 
 # The ECO must refuse a patch that needs more spares of a type than lie
 # within reach: three XOR cells where two are near

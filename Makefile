@@ -89,7 +89,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
 	$(ORFS) do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_CONFIG) flow/config.mk flow/floorplan.tcl \
-                            flow/scan_replace.tcl flow/pdn.tcl flow/floorplan_views.tcl
+                            flow/scan_replace.tcl flow/pdn.tcl flow/floorplan_views.tcl flow/dpd_pins.tcl
 	$(ORFS) do-floorplan
 
 # Placement, with scan chains stitched after a first global placement and a
@@ -193,20 +193,26 @@ early: $(PLACED_DEF)
 signoff-timing: $(ROUTED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD_DIR)/signoff_route -j $(THREADS)
 
-# Release: the five databases with their sign-offs, own checks, equivalence
+# Release: the six databases with their sign-offs, own checks, equivalence
 # proofs and views. The block (dpd, its late kit ECO dpd_eco and its
-# metal-only change dpd_meco) and the derivative (dpd_taps3 and dpd_taps3_meco)
-# run side by side, each sign-off at four threads, so that the whole run fits
-# in about four hours. The utilization check reads the placed DEF, which the
-# routed layout does not need, so it is built here too. Each product's steps
-# run one after another, in sub-makes at -j 1, and every call of the flow's
-# Makefile runs at -j 1 (see ORFS above), because its do- targets have no
-# prerequisites between them and race under a job server: the first release
-# 1.2 attempt streamed the ECO's GDS before its final DEF was written.
-.PHONY: signoff-block
+# metal-only change dpd_meco) runs beside the derivative (dpd_taps3 and
+# dpd_taps3_meco) followed by the faster grade dpd_fast, each sign-off at four
+# threads. A whole sign-off takes up to about 19 GB, so a third lane could
+# run out of memory when all three start together. The utilization check
+# reads the placed DEF, which the routed layout does not need, so it is built
+# here too. Each product's steps run one after another, in sub-makes at -j 1,
+# and every call of the flow's Makefile runs at -j 1 (see ORFS above), because
+# its do- targets have no prerequisites between them and race under a job
+# server: the first release 1.2 attempt streamed the ECO's GDS before its
+# final DEF was written.
+.PHONY: signoff-block signoff-taps3-fast
 
 signoff: latekit v2
-	$(MAKE) -j 2 signoff-block signoff-taps3
+	$(MAKE) -j 2 signoff-block signoff-taps3-fast
+
+signoff-taps3-fast:
+	$(MAKE) -j 1 signoff-taps3
+	$(MAKE) -j 1 signoff-fast
 
 signoff-block:
 	$(MAKE) -j 1 route place

@@ -158,3 +158,43 @@ The plan for release 1.2, spare cells in every base and interface version 2 take
      - low
      - The specification's exact figure stands (20 cycles, measured by the bench). The stage table is the plan's estimate with reserve.
      - the bench's ``tx_latency_cycles`` figure in every sign-off: 20 for both versions of the interface.
+
+Faster speed grade
+------------------
+
+The plan for ``dpd_fast`` was reviewed in the same way before its build, and S2 was also found when the testbench was tried against the plan. The specification's section on the faster speed grade and the integration notes carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A ``dpd`` chip slot cannot take ``dpd_fast`` unchanged. The chip grid's share in a ``dpd`` slot is 1.56% on VDD and 1.71% on VSS at the block's 67.6 mW. At about 80 mW the faster grade drops about 1.11% on VDD with the same grid, and the chip grid's own drop grows with the current to about 1.85%, so the sum is about 2.95% against 2.5%.
+     - high
+     - "Unchanged" covers the outline, pins and grid only. The integration notes give the faster grade its own share, 2.5% less its signed-off drop on each rail at its own current, and a slot that may take either grade keeps to the smaller share at the larger current.
+     - the sign-off's ``ir`` figures of ``dpd_fast`` with the scaled SRAM powers (run fast_route_02), and the share table of the integration notes computed from them.
+   * - S2
+     - The testbench cannot instantiate a top named ``dpd_fast``. It instantiates ``dpd_taps3`` under ``DPD_TAPS3`` and ``dpd`` otherwise, so the gate-level runs would fail to elaborate and the RTL runs would test ``dpd`` rather than a wrapper.
+     - high
+     - The top of ``dpd_fast`` is module ``dpd`` of the patched version 2 RTL at two taps, and the hand-off views keep the cell name ``dpd`` in their own folder. A timing change to the RTL, if one is needed, is selected at build time.
+     - ``signoff run signoff/dpd_fast.toml --only design,bench`` in CI, and the gate-level runs of the testbench on the routed netlist in the whole sign-off (run fast_route_02).
+   * - S3
+     - The starting utilization could rise above 52% with no bound. The core is fixed and the project's check allows 52.5%, about 107 um² above the block's synthesized cells and macros, so a synthesis that upsizes for the faster clock by more than about 1.6% fails it.
+     - medium
+     - The starting utilization is judged on the synthesized netlist in the block's core, as for the block. The speed comes from threshold voltage, which costs no area, and from repair after placement.
+     - the utilization check on the synthesized netlist (run fast_place_01): synthesis at the faster clock gave 52.5% and failed, synthesis with the block's constraints gives 52.2%.
+   * - S4
+     - The RTL fallback applied only to a placed miss above 5% of the period. A miss of 0 to 41 ps left after threshold voltage and sizing had no remedy, and placed and routed slack stay within a few picoseconds of each other here, so it would reach sign-off.
+     - medium
+     - The RTL step applies to any placed miss at SS that remains after threshold voltage and sizing, under the same rules: nothing changes at the ports, the named registers or any cycle count, and the locked testbench decides.
+     - the placed trial's worst paths (run fast_place_01) and the record of each closure attempt (runs fast_route_01 and fast_route_02). No placed miss remained, so the RTL is unchanged.
+   * - S5
+     - The plan named the tap stages as the only paths short of 90 ps. The register read path of ``u_regs`` has about +90 ps in the base, so at 813.8 ps it is near zero before any margin, and a closure plan that looks only at the array would miss it.
+     - low
+     - Every stage with less than 90 ps of slack today is read, the register read path among them.
+     - the placed trial's list of every endpoint group under 90 ps at SS and the read multiplexer's path (run fast_place_01, +133.1 ps).

@@ -415,3 +415,79 @@ The released RTL in ``rtl/`` and the testbench in ``tb/`` stay at version 1. Ver
      - runs whose replayed errors lie far outside 16 bits, a refused ``CLIP_CLEAR`` during a run, a run abandoned with clipped samples behind its strobe
    * - ``+test=random +seed=11 +v2test=clip_random``
      - random traffic with reads and clears at random times, resets of either domain and runs
+
+Faster speed grade
+------------------
+
+``dpd_fast`` is the block for transmit chains that need a wider linearization bandwidth: 614.40 Msps, five times 122.88 MHz, at two cycles per sample. It is the production function, interface version 2, at two taps per branch, and a third product beside ``dpd`` and ``dpd_taps3``. The outline, every pin group's edge, order and position, and the power grid are the block's, so a chip slot planned for ``dpd`` takes it without a change to the chip's floorplan. The slot's supply share is its own, as :doc:`integration` gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - ``dpd`` and its levels
+     - ``dpd_fast``
+   * - ``clk``
+     - 904.224 ps, 1,105.92 MHz
+     - 813.802 ps, 1,228.80 MHz (ten times 122.88 MHz)
+   * - ``axi_clk``, divided by two, synchronous
+     - 1,808.449 ps
+     - 1,627.604 ps
+   * - scan shift, both clock ports
+     - 5 ns, 200 MHz
+     - 5 ns, 200 MHz
+   * - uncertainty, setup and hold
+     - 27 ps core, 54 ps AXI; 8 ps
+     - the same
+   * - reset pins to their synchronizers
+     - 904 ps
+     - 813 ps
+   * - SRAM power in the static drop
+     - 3 mW per 256 x 64, 4 mW per 64 x 256
+     - 3.34 mW and 4.45 mW, scaled with the access rate
+
+The port budgets stay in picoseconds, because they are set by the neighbours' own flops and by the wire that crosses the die outside the block, and neither gets faster with the clock. The whole shorter period is taken from inside the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - interface
+     - period (ps)
+     - outside (ps)
+     - setup uncertainty (ps)
+     - left inside the block (ps)
+   * - ``tx_in`` (west)
+     - 813.8
+     - 360
+     - 27
+     - 426.8
+   * - ``tx_out`` (east)
+     - 813.8
+     - 410
+     - 27
+     - 376.8
+   * - ``obs_in`` (south)
+     - 813.8
+     - 490
+     - 27
+     - 296.8
+   * - ``slot_*`` (north)
+     - 813.8
+     - 450
+     - 27
+     - 336.8
+   * - ``s_axi_*``, ``irq`` (north)
+     - 1,627.6
+     - 900
+     - 54
+     - 673.6
+
+Most ports meet a register at their pin. ``slot_strobe``, ``slot_tx`` and ``obs_in_valid`` pass some logic first (the sequencer's abandon decision and the capture unit's sample enable), so they are among the first paths to read at each layout.
+
+In cycles nothing changes. The forward path takes one sample every two cycles with a latency of exactly 20 cycles, on which the observation alignment is built, adaptation takes four cycles per captured sample, and the error loop 16 cycles. Registers, modes, scan chains and the reset and clock-gate structure are the block's.
+
+The grade is built from the patched RTL of version 2 (``make v2``) at ``TAPS`` = 2, with module ``dpd`` as top, so that the locked testbench, which instantiates ``dpd``, runs on it and the hand-off views keep the cell name ``dpd``. Its design file is ``design_fast.json`` and its sign-off configuration ``signoff/dpd_fast.toml``. It is built on the late kit update from synthesis on, with spare cells, and every target of the block runs for it as ``make fast-TARGET`` into ``build/dpd_fast/``. The constraints keep one body per mode: ``constraints/dpd_fast_func.sdc`` and ``constraints/dpd_fast_shift.sdc`` only set the core period and read the block's files, and the AXI period, the scan port budgets and the reset bound follow from it.
+
+Synthesis reads the block's constraints, so the synthesized netlist is that of ``dpd_meco``'s sign-off, byte for byte, and the starting utilization is the block's. Synthesis at the faster clock upsized the netlist by 104 um² and put the floorplan at 52.5%, over the specification's 52% (run fast_place_01). The speed comes from repair after placement, in the order that leakage allows: sizing and threshold voltage, with SLVT logic only where a path still fails, since at SS and 100 C an SLVT NAND2 leaks about six times an LVT one. The SLVT and idle shares are checked at the first placement as well as at sign-off.

@@ -21,7 +21,14 @@ FAST_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=design_fast.json DESIGN_TOP
   SYNTH_SDC=constraints/dpd_func.sdc FUNC_SDC=$(word 1,$(FAST_SDC_FILES)) SHIFT_SDC=$(word 2,$(FAST_SDC_FILES)) \
   FAST_SDC_FILE=$(abspath $(word 1,$(FAST_SDC_FILES))) BANNED_LIMIT_PCT=0
 
-.PHONY: signoff-fast
+.PHONY: signoff-fast pin-file
+
+# The block's pins for the grade's floorplan, written from the block's routed
+# DEF and committed. The sign-off's frozen check holds the grade's routed pins
+# to the block's.
+pin-file: $(ROUTED_DEF) scripts/pin_file.py
+	python3 scripts/pin_file.py --def $(ROUTED_DEF) --source "the routed DEF of dpd in release 1.2 (run rebuild_04)" \
+	  -o flow/dpd_pins.tcl
 
 $(FAST_BUILD_DIR)/constraints/%.sdc: constraints/%.sdc constraints/dpd_func.sdc constraints/dpd_shift.sdc scripts/sdc_inline.py
 	python3 scripts/sdc_inline.py $< -o $@

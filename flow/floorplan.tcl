@@ -129,17 +129,23 @@ set band_low [expr {$core_y0 + $capture_height + $halo}]
 set band_high [expr {$store_y - $halo}]
 set band_middle [expr {($band_low + $band_high) / 2}]
 
-pin_group left [expr {$band_middle - 15}] [expr {$band_middle + 15}] {tx_in_data* tx_in_valid}
-pin_group right [expr {$band_middle - 15}] [expr {$band_middle + 15}] {tx_out_data* tx_out_valid}
-# The observation pins keep 4 um off the last macro's corner, where the wires
-# that run round the macro to its pins turn.
-pin_group bottom [expr {$observation_east + 4}] [expr {$core_centre - 1}] {obs_in_data* obs_in_valid}
-pin_group top 4 [expr {$store_west - 4}] {s_axi_* irq axi_clk axi_rst_n}
-pin_group top [expr {$store_west + $store_width + 1}] [expr {$store_east - $store_width - 1}] \
-  {slot_* clk rst_n}
-pin_group top [expr {$store_east + 4}] [expr {$die_x1 - 4}] {scan_en scan_in* scan_out*}
+# A level in the block's outline takes the block's pins as they were placed,
+# from a file of place_pin commands, so that a chip slot takes either.
+if {[info exists ::env(PIN_PLACEMENT_TCL)]} {
+  source $::env(PIN_PLACEMENT_TCL)
+} else {
+  pin_group left [expr {$band_middle - 15}] [expr {$band_middle + 15}] {tx_in_data* tx_in_valid}
+  pin_group right [expr {$band_middle - 15}] [expr {$band_middle + 15}] {tx_out_data* tx_out_valid}
+  # The observation pins keep 4 um off the last macro's corner, where the wires
+  # that run round the macro to its pins turn.
+  pin_group bottom [expr {$observation_east + 4}] [expr {$core_centre - 1}] {obs_in_data* obs_in_valid}
+  pin_group top 4 [expr {$store_west - 4}] {s_axi_* irq axi_clk axi_rst_n}
+  pin_group top [expr {$store_west + $store_width + 1}] [expr {$store_east - $store_width - 1}] \
+    {slot_* clk rst_n}
+  pin_group top [expr {$store_east + 4}] [expr {$die_x1 - 4}] {scan_en scan_in* scan_out*}
 
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 2
+  place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 2
+}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     $bpin setPlacementStatus FIRM

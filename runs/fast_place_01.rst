@@ -135,10 +135,18 @@ adder tree (``row_*``, ``partial_*``, ``total_*``). The tap's sum of
 products (``combined``) is the adder tree's first level. The error loop ends
 in the accumulators, at +88.0 ps, and the sequencer's run control
 (``adapt_mode``, ``state``, ``pass``) between +59.8 and +89.9 ps. The register
-read path (``u_regs`` to ``u_axi.rdata``) has +191.5 ps, because the read data
-register sits on ``axi_clk`` and the crossing is timed as one core cycle, the
-same as in the block. The port paths that pass logic before their first
-register:
+read path, from the request address in ``u_regs`` through the read multiplexer
+into the response flops, had about +90 ps in the routed base at 904 ps and has
++133.1 ps at this placement, so it is not among the groups above:
+
+.. code-block:: text
+
+   == register read multiplexer, request address to response data
+   Startpoint: u_regs.address[13]$_DFFE_PP_
+   Endpoint: u_regs.response_data[3]$_DFF_P_
+                              133.1   slack (MET)
+
+The port paths that pass logic before their first register:
 
 .. code-block:: text
 

@@ -51,11 +51,11 @@ proc from_ports {title ports} {
 }
 from_ports "slot strobe, set and TX flag" {slot_strobe slot_set[*] slot_tx}
 from_ports "observation valid" obs_in_valid
-puts "== register read data to the AXI slave"
+puts "== register read multiplexer, request address to response data"
 set registers [all_registers -cells]
-proc filter_collection_by_name {cells pattern} {
+proc cells_named {cells pattern} {
   return [lsearch -all -inline -glob [lmap cell $cells {get_full_name $cell}] $pattern]
 }
-report_checks -path_delay max -from [filter_collection_by_name $registers u_regs.*] \
-  -to [filter_collection_by_name $registers u_axi.*] -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -from [cells_named $registers u_regs.address*] \
+  -to [cells_named $registers u_regs.response_data*] -format full_clock_expanded -fields {fanout cap slew} -digits 1
 puts "GROUPS DONE"

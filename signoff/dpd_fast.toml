@@ -50,6 +50,13 @@ lib = ["build/latekit/lib/NLDM/*_RVT_FF_*", "build/latekit/lib/NLDM/*_LVT_FF_*",
        "build/latekit/lib/NLDM/*_OA_SLVT_FF_*", "build/latekit/lib/NLDM/*_SIMPLE_SLVT_FF_*"]
 rcx = "build/latekit/rcx_patterns.rules"
 
+# A chip slot planned for the block takes the faster grade, so the ports,
+# pins, pin order and outline are the block's routed layout's.
+[frozen]
+start = "build/route/dpd.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the faster grade goes into a chip slot planned for dpd, with no change to the chip's floorplan"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_fast_func.sdc"]

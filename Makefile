@@ -204,10 +204,12 @@ signoff-timing: $(ROUTED_DEF)
 # and every call of the flow's Makefile runs at -j 1 (see ORFS above), because
 # its do- targets have no prerequisites between them and race under a job
 # server: the first release 1.2 attempt streamed the ECO's GDS before its
-# final DEF was written.
+# final DEF was written. The block's routed layout comes first, because the
+# faster grade's sign-off holds its pins to it.
 .PHONY: signoff-block signoff-taps3-fast
 
 signoff: latekit v2
+	$(MAKE) -j 1 route
 	$(MAKE) -j 2 signoff-block signoff-taps3-fast
 
 signoff-taps3-fast:

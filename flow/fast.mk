@@ -37,7 +37,7 @@ fast-%: $(LATEKIT_DIR)/summary.txt v2 $(FAST_SDC_FILES)
 	$(FAST_MAKE) $*
 
 # Whole sign-off, own checks, path reports, proof, views and picture
-signoff-fast: $(LATEKIT_DIR)/summary.txt v2 $(FAST_SDC_FILES)
+signoff-fast: $(LATEKIT_DIR)/summary.txt v2 $(FAST_SDC_FILES) $(ROUTED_DEF)
 	$(FAST_MAKE) -j 1 route place
 	signoff run signoff/dpd_fast.toml --out $(FAST_BUILD_DIR)/signoff_full -j 4 $(SIGNOFF_FLAGS)
 	$(FAST_MAKE) -j 1 checks paths equiv-route views unit-image

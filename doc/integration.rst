@@ -341,3 +341,68 @@ The views are written by ``make views-meco`` into ``build/views/dpd_meco`` and b
      - 206.6, 207.8, 208.7 ps; 147.6, 148.8, 149.8 ps; 114.8, 116.0, 117.2 ps
 
 The clock trees are the bases' and unchanged, so these insertion delays are those of ``dpd_eco`` and ``dpd_taps3`` in release 1.2 up to the extraction. A slot that may take either product keeps to the smaller share of the drop, as for the bases.
+
+Faster speed grade dpd_fast (release 1.3)
+-----------------------------------------
+
+``dpd_fast`` is the block at 1,228.80 MHz, with interface version 2, for chains that need 614.40 Msps. It goes into a chip slot planned for ``dpd`` with no change to the chip's floorplan: the die, every pin's position, layer and shape, the pin order, the power pins and the grid are those of the block's routed layout, and its sign-off holds the ports, pins, pin order and outline to that layout (run fast_route_03, ``frozen`` check). The modes, resets, scan chains and registers are the block's, and its ID reads version 0x02. What the chip must do differently is below.
+
+``clk`` runs at 813.802 ps and ``axi_clk``, divided by two, at 1,627.604 ps, with rising edges aligned as for the block. Every port budget is the block's in picoseconds (TX in 360 ps, TX out 410 ps, observation in 490 ps, AXI 900 ps, slot control 450 ps outside the block), so the neighbours' own flops and the wires between them must meet the same external delays at the shorter period. Scan shift stays at 200 MHz. The insertion delays, from the clock pin to the registers and to the SRAM clock pins on the extracted layout of run fast_route_03 (``make fast-checks``, skew check), are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - clock
+     - corner
+     - registers: least, mean, largest (ps)
+     - SRAM clock pins: least, mean, largest (ps)
+   * - ``clk``
+     - SS
+     - 183.2, 197.2, 224.3
+     - 180.8, 218.5, 237.7
+   * - ``clk``
+     - TT
+     - 139.0, 149.3, 170.2
+     - 134.8, 166.1, 182.1
+   * - ``clk``
+     - FF
+     - 114.4, 123.7, 141.9
+     - 110.1, 138.4, 152.8
+   * - ``axi_clk``
+     - SS
+     - 180.6, 181.4, 182.5
+     - none
+   * - ``axi_clk``
+     - TT
+     - 129.6, 131.1, 132.5
+     - none
+   * - ``axi_clk``
+     - FF
+     - 99.8, 103.2, 105.3
+     - none
+
+The mean arrivals of the two clocks at their registers differ by 15.8 ps at SS, 18.2 ps at TT and 20.5 ps at FF, so one balanced point still serves both pins.
+
+The grade draws more current than the block, so its slot needs its own share of the drop. The sign-off fed each rail at its M9 pin shapes with an ideal supply at 75.9 mW, with 3.34 mW for each 256 x 64 macro and 4.45 mW for each 64 x 256 macro (the block's figures scaled with the access rate), and found the drops below. The chip grid's share is the specification's 2.5% less the grade's own drop on each rail, at the grade's current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - worst drop in the block
+     - left for the chip grid, at 75.9 mW
+     - a slot that may take ``dpd`` or ``dpd_fast``
+   * - VDD
+     - 7.27 mV (1.04%)
+     - 1.46%
+     - 1.46% at 75.9 mW
+   * - VSS
+     - 6.16 mV (0.88%)
+     - 1.62%
+     - 1.62% at 75.9 mW
+
+A slot planned for ``dpd`` alone keeps 1.56% and 1.71% at 67.6 mW, which is not enough for the faster grade at its current, so a slot that may take either grade must be planned to the smaller share of the two at the larger current, as in the last column.
+
+``make fast-views`` writes the hand-off views into ``build/views/dpd_fast``, with the files and the cell name of the block's (``dpd.lef``, ``dpd_func_SS.lib`` and so on), timed at 813.802 ps and extracted with the late kit. Both grades' views name the cell ``dpd``, so the folder that the chip's flow reads decides which grade a slot holds.

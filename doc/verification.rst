@@ -1,7 +1,7 @@
 Verification
 ============
 
-The RTL of ``dpd`` is checked at its ports by one testbench, ``tb/dpd_tb.sv``, which drives traffic, slots, captures, runs, resets and AXI accesses and compares every output sample, register read and event with the reference model ``tb/dpd_model.sv``. The model computes the arithmetic of the specification bit for bit. The sign-off command then draws mutants of the RTL to see what the testbench misses, and measures its coverage. The netlists are proved equal to the RTL, and the layouts go through the kit's DRC deck on drawn windows. The testbench is locked for release 1.2, so every weakness found below is written down here, with the test that would catch it, and no test is added before the release.
+The RTL of ``dpd`` is checked at its ports by one testbench, ``tb/dpd_tb.sv``, which drives traffic, slots, captures, runs, resets and AXI accesses and compares every output sample, register read and event with the reference model ``tb/dpd_model.sv``. The model computes the arithmetic of the specification bit for bit. The sign-off command then draws mutants of the RTL to see what the testbench misses, and measures its coverage. The netlists are proved equal to the RTL, and the layouts go through the kit's DRC deck on drawn windows. The testbench is locked for release 1.3, so every weakness found below is written down here, with the test that would catch it, and no test is added before the release.
 
 The RTL under test
 ------------------
@@ -11,7 +11,7 @@ The RTL was frozen at commit 41d7789. From there on it changes only for a reason
 Testbench runs
 --------------
 
-Every level runs the same twelve runs of the testbench, listed with their plusargs in its design file (``design.json``, ``design_taps3.json``, ``design_meco.json`` and ``design_taps3_meco.json``). The derivative runs them on its three-tap top ``dpd_taps3``. Version 2 runs the patched testbench, whose extra file ``dpd_tb_v2.svh`` adds the clip count checks named in the last column.
+Every level runs the same twelve runs of the testbench, listed with their plusargs in its design file (``design.json``, ``design_taps3.json``, ``design_meco.json``, ``design_taps3_meco.json`` and ``design_fast.json``). The derivative runs them on its three-tap top ``dpd_taps3``. Version 2 runs the patched testbench, whose extra file ``dpd_tb_v2.svh`` adds the clip count checks named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ CI runs ``.ci/run``, which starts with the test command::
 
     signoff run signoff/dpd.toml --only lock,design,bench,mutants,coverage -j 8
 
-It then checks that the ECO's, the derivative's and both metal-only levels' configurations read, runs the derivative's sources and testbench at three taps (``--only design,bench``), builds the patched copy of version 2 (``make v2``) and runs its sources and testbench (``signoff/dpd_meco.toml --only design,bench``), and shows the metal-only ECO refusing a patch with no spare in reach (``make check-meco-refusal``). It ends with the layout through placement:
+It then checks that the ECO's, the derivative's and both metal-only levels' configurations read, runs the derivative's sources and testbench at three taps (``--only design,bench``), builds the patched copy of version 2 (``make v2``) and runs its sources and testbench (``signoff/dpd_meco.toml --only design,bench``), checks that the faster grade's configuration reads and runs its sources and testbench at 1,228.80 MHz (``signoff/dpd_fast.toml --only design,bench``), and shows the metal-only ECO refusing a patch with no spare in reach (``make check-meco-refusal``). It ends with the layout through placement:
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ It then checks that the ECO's, the derivative's and both metal-only levels' conf
    * - ``make check``
      - holds the placement to the floorplan and scan targets, and must refuse a layout with a store macro turned by 90 degrees
 
-The rest of the flow runs outside CI. ``make route`` goes on through clock trees, routing, fill and GDS into ``build/route/``. ``make latekit`` writes the late kit update into a copy of the kit, ``make eco`` takes it by ECO on the routed database into ``build/eco/``, and ``make meco`` takes interface version 2 on that database as a metal-only change into ``build/dpd_meco/route/``, from the patch ``eco/v2/patch.tcl``. ``make meco-synth`` synthesizes the patched RTL for its sign-off. Every target runs for the derivative as ``make taps3-TARGET`` (``taps3-place``, ``taps3-route``, ``taps3-checks``, ``taps3-meco``, ``taps3-views`` and so on), with its own design file, flow settings, sign-off configuration and build folder ``build/dpd_taps3/``, on the late kit copy, and its metal-only level goes into ``build/dpd_taps3_meco/``. ``make signoff`` runs all of it for the five databases, the block's three and the derivative's two side by side, each with its sign-off, own checks (``make checks``, ``checks-eco``, ``checks-meco``), path reports, proofs, views and pictures. Sign-off flags such as ``--release`` go in ``SIGNOFF_FLAGS``. ``make latekit-cost`` synthesizes once more with the late kit's banned cells allowed. ``build/`` is a link to a cache folder and is never committed.
+The rest of the flow runs outside CI. ``make route`` goes on through clock trees, routing, fill and GDS into ``build/route/``. ``make latekit`` writes the late kit update into a copy of the kit, ``make eco`` takes it by ECO on the routed database into ``build/eco/``, and ``make meco`` takes interface version 2 on that database as a metal-only change into ``build/dpd_meco/route/``, from the patch ``eco/v2/patch.tcl``. ``make meco-synth`` synthesizes the patched RTL for its sign-off. Every target runs for the derivative as ``make taps3-TARGET`` (``taps3-place``, ``taps3-route``, ``taps3-checks``, ``taps3-meco``, ``taps3-views`` and so on), with its own design file, flow settings, sign-off configuration and build folder ``build/dpd_taps3/``, on the late kit copy, and its metal-only level goes into ``build/dpd_taps3_meco/``. The faster grade runs every target as ``make fast-TARGET`` into ``build/dpd_fast/``. ``make signoff`` runs all of it for the six databases, the block's three beside the derivative's two and then the faster grade, each with its sign-off, own checks (``make checks``, ``checks-eco``, ``checks-meco``), path reports, proofs, views and pictures. Sign-off flags such as ``--release`` go in ``SIGNOFF_FLAGS``. ``make latekit-cost`` synthesizes once more with the late kit's banned cells allowed. ``build/`` is a link to a cache folder and is never committed.
 
 Mutant draws
 ------------
@@ -175,7 +175,7 @@ Survivors 10 and 93 hold the sequencer's clock gate open, one through its test e
 
 Survivor 94 holds the hold enable of tap (4, 1) at 1, so ``held_real`` loads at every edge instead of only after the real half. The combiner reads the product only while its valid flag is high, one cycle after the real-half flag of the same sample has loaded ``held_real``, and every row gets the same flags, so in that cycle both versions hold the real half of the same sample.
 
-Version 2 draws the same mutants on ``dpd_meco`` (run meco_01) and leaves the same survivors. The mutants drawn in its new logic were caught.
+Version 2 draws the same mutants on ``dpd_meco`` (run meco_01) and on ``dpd_fast`` (run fast_route_03), and leaves the same survivors. The mutants drawn in its new logic were caught.
 
 Second draw of dpd (--seed 11)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,7 +290,9 @@ Equivalence proofs
 
 Each routed base netlist is proved equal to the RTL directly by ``make equiv-route`` (and ``equiv-eco``, ``taps3-equiv-route``), which ``make signoff`` runs. It is a full proof by the equivalence tool, with ``scan_en`` held at 0, the scan outputs taken off both sides and the macros compared at their pins. The spare cells are in these netlists and do not disturb the proof. ``make equiv`` gives the same proof for the placed netlist in CI. The sign-off's ``equiv`` check proves each routed netlist equal to its synthesized one, register by register, also a full proof.
 
-The metal-only levels are proved in two full steps. ``make equiv-meco`` (and ``taps3-equiv-meco``) proves the patched RTL equal to its synthesized netlist with the equivalence tool, and the sign-off's ``equiv`` check proves that netlist equal to the routed ECO netlist, register by register (7,235 of 7,235 registers and 75 of 75 outputs for ``dpd_meco``, run meco_01). A direct proof of the routed ECO netlist against the patched RTL was tried with the equivalence tool and stayed INCONCLUSIVE in modes replace, reset (with a 23-minute search) and settled, because it found no relation between the registers. The two-step proof stands in for it. Both of its steps are full proofs, and the gate-level simulation of the version 2 testbench on the routed netlist passed in the sign-off (24 of 24 items).
+The metal-only levels are proved in two full steps. ``make equiv-meco`` (and ``taps3-equiv-meco``) proves the patched RTL equal to its synthesized netlist with the equivalence tool, and the sign-off's ``equiv`` check proves that netlist equal to the routed ECO netlist, register by register (7,235 of 7,235 registers and 75 of 75 outputs for ``dpd_meco``, run meco_01). Beside it, ``make equiv-meco-direct`` (and ``taps3-equiv-meco-direct``) proves the routed ECO netlist equal to the patched RTL in one step, with the job of ``make equiv``. Its register ladder, the hint that pairs each RTL register with a flop, is the patched RTL's synthesis ladder put onto the routed netlist by ``eco/meco_ladder.py``, with each register of version 2 on the spare flop that the ECO bound to it. Both levels are EQUIVALENT, in 15 and 20 s, and the proof is NOT-EQUIVALENT on a copy with one XOR of the patch made an XNOR (``make check-meco-direct-mutant``, run meco_proof_01). Without the binding the same proof stayed INCONCLUSIVE in modes replace, reset (with a 23-minute search) and settled, because it found no relation between the registers. ``make signoff`` runs both proofs.
+
+The faster grade ``dpd_fast`` is proved like a base: ``make fast-equiv-route`` proves its routed netlist equal to the patched RTL of version 2, EQUIVALENT in run fast_route_03.
 
 The sign-off's ``rtl`` check compares the routed netlist with the RTL by proof where its proof closes and over 20,000 random cycles elsewhere, so that check alone is not a full proof. In the runs of release 1.2, 943 of 7,226 register next states rest on the random cycles for ``dpd`` and 1,355 of 8,810 for ``dpd_taps3`` (run spares_01), and 946 of 7,235 for ``dpd_meco`` (run meco_01).
 
@@ -311,14 +313,18 @@ The sign-off's DRC runs the kit's deck on a fifth of the die's 10 um windows in 
      - all five of release 1.2
      - sign-offs of runs spares_01, meco_01 and meco_02
      - passed
+   * - default
+     - ``dpd_fast``
+     - sign-off of run fast_route_03
+     - passed
    * - ``--seed 11``
      - ``dpd_meco``, ``dpd_taps3_meco``
      - ``signoff run ... --only drc --seed 11``
      - passed, 63 and 66 windows
    * - ``--seed 31``
      - ``dpd_meco``
-     - ``--seed 31`` in a clean checkout, with the mutant draw of the same seed
-     - passed
+     - ``--seed 31`` in a clean checkout, with the mutant draw of the same seed, and again as ``signoff run signoff/dpd_meco.toml --only drc --seed 31`` on the working copy (run drc_meco_s31)
+     - passed, 63 windows
    * - ``--seed 11``
      - the three layouts of release 1.1
      - ``--only drc --seed 11`` on the working copy, whose DEFs equal the released ones

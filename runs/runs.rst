@@ -89,6 +89,31 @@ rebuild_04      release run, the derivative and     GDS           +34.3    0    
                 a clean clone
 ==============  ==================================  ============  =======  ====  =====  ========  ====  =========
 
+Faster speed grade dpd_fast
+---------------------------
+
+Runs of interface version 2 at 813.802 ps, on the late kit from synthesis on,
+in the block's outline, with the same columns. Slacks are at 813.802 ps.
+
+=============  ==================================  ============  =======  ====  =====  ========  ====  =========
+Run            Change                              Stage         WNS      TNS   Hold   Overflow  DRC   Area um2
+=============  ==================================  ============  =======  ====  =====  ========  ====  =========
+fast_place_01  synthesis at 813.802 ps: 52.5%,     synthesis     n/a      n/a   n/a    n/a       n/a   14,425
+               over the utilization target
+fast_place_01  synthesis with the block's          placement     +20.8    0     +4.5   n/a       n/a   n/a
+               constraints, 52.2%; sizes and Vt
+               together, 9.7% SLVT
+fast_place_01  LVT first, 4.2% SLVT                placement     +26.7    0     +4.5   n/a       n/a   n/a
+fast_route_01  first routed layout, sizes and Vt   GDS           +15.0    0     +6.4   0         0     15,821
+               together, 11.3% SLVT
+fast_route_02  LVT first, 4.1% SLVT; 66 pins off   GDS           +21.2    0     +8.4   0         n/a   15,896
+               the block's
+fast_route_03  the block's pins, sign-off pass     GDS           +21.7    0     +6.6   0         0     15,940
+=============  ==================================  ============  =======  ====  =====  ========  ====  =========
+
+The overflow of the routed runs counts edges short of tracks; each global
+route ended one to four gcell edges into the reserve, with free tracks.
+
 Size by tap count
 -----------------
 

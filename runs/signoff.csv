@@ -39,6 +39,26 @@ dpd_eco,setup_slack_ns,0.022125
 dpd_eco,synth_cells,41826
 dpd_eco,timed_endpoints,31322
 dpd_eco,wire_length_um,447911
+dpd_fast,bench_adapt_cycles_per_sample,4
+dpd_fast,bench_full_load_end_ns,4347.6
+dpd_fast,bench_full_load_start_ns,2413.5
+dpd_fast,bench_idle_end_ns,19784.3
+dpd_fast,bench_idle_start_ns,18156.3
+dpd_fast,bench_tx_cycles_per_sample,2
+dpd_fast,bench_tx_latency_cycles,20
+dpd_fast,cell_area_um2,7087.82
+dpd_fast,core_area_um2,27820.7
+dpd_fast,die_area_um2,29261.4
+dpd_fast,excepted_endpoints,8
+dpd_fast,exceptions,6
+dpd_fast,hold_slack_ns,0.006571
+dpd_fast,max_delays_ns,0.813
+dpd_fast,period_ns,0.813802
+dpd_fast,power_mw,75.9192
+dpd_fast,setup_slack_ns,0.021726
+dpd_fast,synth_cells,41925
+dpd_fast,timed_endpoints,31378
+dpd_fast,wire_length_um,463852
 dpd_meco,bench_adapt_cycles_per_sample,4
 dpd_meco,bench_full_load_end_ns,4828.3
 dpd_meco,bench_full_load_start_ns,2680.4

@@ -317,6 +317,10 @@ The sign-off's DRC runs the kit's deck on a fifth of the die's 10 um windows in 
      - ``dpd_fast``
      - sign-off of run fast_route_03
      - passed
+   * - default
+     - all six of release 1.3
+     - sign-offs of the release run rebuild_05
+     - passed, 63 or 66 windows each
    * - ``--seed 11``
      - ``dpd_meco``, ``dpd_taps3_meco``
      - ``signoff run ... --only drc --seed 11``

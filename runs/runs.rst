@@ -56,6 +56,8 @@ rebuild_04  release run of release 1.2, the     GDS           +24.9    0        
             five databases from a clean clone;
             a first attempt stopped at the
             ECO's GDS
+rebuild_05  release run of release 1.3, the     GDS           +24.9    0          +9.6   0         0     15,696
+            six databases from a clean clone
 ==========  ==================================  ============  =======  =========  =====  ========  ====  =========
 
 Each run has a record beside this file.
@@ -87,6 +89,9 @@ meco_02         interface version 2, metal-only     GDS           +34.3    0    
 rebuild_04      release run, the derivative and     GDS           +34.3    0     +7.6   0         0     17,656
                 its metal-only level rebuilt from
                 a clean clone
+rebuild_05      release run of release 1.3, both    GDS           +34.3    0     +7.6   0         0     17,656
+                databases rebuilt from a clean
+                clone
 ==============  ==================================  ============  =======  ====  =====  ========  ====  =========
 
 Faster speed grade dpd_fast
@@ -109,6 +114,8 @@ fast_route_01  first routed layout, sizes and Vt   GDS           +15.0    0     
 fast_route_02  LVT first, 4.1% SLVT; 66 pins off   GDS           +21.2    0     +8.4   0         n/a   15,896
                the block's
 fast_route_03  the block's pins, sign-off pass     GDS           +21.7    0     +6.6   0         0     15,940
+rebuild_05     release run of release 1.3, from    GDS           +21.7    0     +6.6   0         0     15,940
+               a clean clone
 =============  ==================================  ============  =======  ====  =====  ========  ====  =========
 
 The overflow of the routed runs counts edges short of tracks; each global

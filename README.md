@@ -32,19 +32,20 @@ Figures are from the sign-offs and own checks of runs [spares_01](runs/spares_01
 
 SRAM figures rest on the macros' typical-only views, so they are estimates. The derivative's repairs aim 15 ps above its target of zero, and `dpd_eco` keeps its own goal of 20 ps at SS.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is a new base set with spare cells and interface version 2 as a metal-only change. Run [rebuild_04](runs/rebuild_04.rst) built it from commit 7f38090 in a clean clone with `make signoff SIGNOFF_FLAGS=--release`. Every database passed its sign-off, checks, proofs and views, with layouts byte for byte those above, and the record lists the release's views and files.
+Release 1.3 holds the five databases of release 1.2 and the faster speed grade `dpd_fast`. Run [rebuild_05](runs/rebuild_05.rst) built it from commit 870c2fc in a clean clone with `make signoff SIGNOFF_FLAGS=--release`. Every database passed its sign-off, checks, proofs and views. The five earlier layouts are byte for byte those of release 1.2, and `dpd_fast`'s is that of the working copy, with the figures above.
 
-| database | what it is | replaces |
-|---|---|---|---|
-| `dpd` | the block with spare cells, installed kit | `dpd` of releases 1.0 and 1.1 |
-| `dpd_eco` | `dpd` after the late kit ECO, on the new base | `dpd_eco` of releases 1.0 and 1.1 |
-| `dpd_meco` | `dpd_eco` with interface version 2, metal-only (M1 to M5, V1 to V4) | new, the block's production database |
-| `dpd_taps3` | the derivative with spare cells, late kit | `dpd_taps3` of release 1.1 |
-| `dpd_taps3_meco` | `dpd_taps3` with interface version 2, metal-only | new, the derivative's production database |
+| database | what it is | since |
+|---|---|---|
+| `dpd` | the block with spare cells, installed kit | release 1.2 |
+| `dpd_eco` | `dpd` after the late kit ECO | release 1.2 |
+| `dpd_meco` | `dpd_eco` with interface version 2, metal-only (M1 to M5, V1 to V4), the block's production database | release 1.2 |
+| `dpd_taps3` | the derivative with spare cells, late kit | release 1.2 |
+| `dpd_taps3_meco` | `dpd_taps3` with interface version 2, metal-only, the derivative's production database | release 1.2 |
+| `dpd_fast` | interface version 2 at 1,228.80 MHz in `dpd`'s outline and pins, late kit from synthesis on | release 1.3 |
 
-Releases 1.0 (commit 9e52a00, run rebuild_02) and 1.1 (commit 88976db, run rebuild_03), now superseded, rebuild the same way from their commits. The [integration notes](doc/integration.rst) say what the chip must do with each database.
+Releases 1.0 (commit 9e52a00, run rebuild_02), 1.1 (88976db, rebuild_03) and 1.2 (7f38090, [rebuild_04](runs/rebuild_04.rst)), now superseded, rebuild the same way from their commits. The [integration notes](doc/integration.rst) say what the chip must do with each database.
 
 ## Building and testing
 
@@ -52,20 +53,20 @@ The test command, which CI runs first through `.ci/run`:
 
     signoff run signoff/dpd.toml --only lock,design,bench,mutants,coverage -j 8
 
-`make signoff` builds and signs off all five databases with their own checks, proofs and views. [Verification](doc/verification.rst) gives the rest of CI and the make targets. Besides `signoff`, the project needs OpenROAD-flow-scripts with ASAP7, OpenROAD, KLayout with its Python module (`PYTHON_EXE`), Verilator and the tools in [Tools](tools/README.rst).
+`make signoff` builds and signs off all six databases with their own checks, proofs and views. [Verification](doc/verification.rst) gives the rest of CI and the make targets. Besides `signoff`, the project needs OpenROAD-flow-scripts with ASAP7, OpenROAD, KLayout with its Python module (`PYTHON_EXE`), Verilator and the tools in [Tools](tools/README.rst).
 
 ## Layout of the repository
 
 | folder | contents |
-|---|---|---|
+|---|---|
 | `rtl/` | SystemVerilog of the block and the derivative's wrapper, one module per file, frozen at commit 41d7789 |
 | `tb/` | reference model, testbench, macro simulation models |
-| `constraints/` | SDC of the modes `func` and `shift` |
+| `constraints/` | SDC of the modes `func` and `shift`, and the faster grade's files that set its period and read them |
 | `flow/` | flow settings and scripts, from floorplan to hand-off views |
 | `tools/` | everything that names the tools, the synthesis script among them |
 | `scripts/` | own checks, path reports, pictures, release excerpts and GDS compare |
 | `eco/` | late kit update and its ECO, interface version 2 as patches (`eco/v2/`), the metal-only ECO |
-| `signoff/` | sign-off configurations of the five levels, and the locked limits |
+| `signoff/` | sign-off configurations of the six levels, and the locked limits |
 | `doc/` | [specification](doc/specification.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [late kit update](doc/late_kit.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst) |
 | `runs/` | [run table](runs/runs.rst), run records, pictures, sign-off figures, [own checks](runs/checks.rst) |
 | `tests/cases/` | inputs that the own checks and the metal-only ECO must refuse |
@@ -75,10 +76,11 @@ The test command, which CI runs first through `.ci/run`:
 - The `rtl` check is no full proof on its own; the routed netlists are proved by the equivalence tool instead ([Verification, Equivalence proofs](doc/verification.rst#equivalence-proofs)).
 - The metal-only ECO reaches 50 um for spares, since 40 um found too few for the 177-cell patch ([meco_01](runs/meco_01.rst)).
 - Spare groups hold 17 gates, not a dozen, with more NOR2 and XOR cells for the first change ([spares_01](runs/spares_01.rst)).
-- The lock check does not apply in a clean checkout ([rebuild_04](runs/rebuild_04.rst)).
+- The lock check does not apply in a clean checkout ([rebuild_05](runs/rebuild_05.rst)).
 - Each DRC draw covers a fifth of the die ([Verification, DRC draws](doc/verification.rst#drc-draws)).
 - The derivative keeps 10% of M6 in reserve at global route, not 15% ([taps3_route_02](runs/taps3_route_02.rst)).
 - Every mutant draw meets its bars, and the survivors are argued, none proved. Five survivors of the seed 23 and seed 31 draws are known weaknesses of the locked testbench, to get tests after this release ([Verification, Mutant draws](doc/verification.rst#mutant-draws)).
+- The release run takes 5 h 10 min on the current machine; a third lane for `dpd_fast` would save about an hour ([rebuild_05](runs/rebuild_05.rst)).
 - IR drop is fed at the M9 pins with ideal supplies, as the bump positions are not known ([integration notes](doc/integration.rst)).
 - The own checks simulate with their own flop and clock-gate models, judge utilization with plain-twin flops and read the idle share slightly high ([own checks](runs/checks.rst)).
 - The timing models' derates were shown to work in the open timer only ([integration notes](doc/integration.rst)).

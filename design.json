@@ -54,7 +54,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=registers +seed=2",
+      "+test=registers +seed=2 +shift_write",
       "+test=capture +seed=3",
       "+test=resets +seed=4",
       "+test=idle_reset +seed=5",

@@ -322,12 +322,17 @@ module dpd_basis #(
   logic signed [13:0] shifted1_imag;
   logic signed [13:0] shifted4_real;
   logic signed [32:0] product3_negated;
+  logic [4:0] shift4_held;
 
+  // The imaginary half of conj(x|x|^2) is shifted one edge later, with the
+  // shift held here, so that a BASIS_SHIFT write in between cannot split the
+  // branch between two shifts.
   always_ff @(posedge gated_clk) begin
     if (valid_at[6]) begin
       shifted1_real <= shift_branch(33'(product2), shift_amount[9:5]);
       shifted1_imag <= shift_branch(33'(product3), shift_amount[9:5]);
       shifted4_real <= shift_branch(33'(product2), shift_amount[24:20]);
+      shift4_held <= shift_amount[24:20];
       product3_negated <= -33'(product3);
     end
   end
@@ -349,7 +354,7 @@ module dpd_basis #(
       shifted2_imag <= shift_branch(33'(product4), shift_amount[14:10]);
       shifted3_real <= shift_branch(33'(copy6_real), shift_amount[19:15]);
       shifted3_imag <= shift_branch(33'(copy6_imag_negated), shift_amount[19:15]);
-      shifted4_imag <= shift_branch(product3_negated, shift_amount[24:20]);
+      shifted4_imag <= shift_branch(product3_negated, shift4_held);
     end
   end
 

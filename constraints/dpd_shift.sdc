@@ -22,10 +22,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
-# Test mode pins
-# The tester holds the scan enable high for the whole shift, so every flop loads its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # Boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -36,6 +32,9 @@ set axi_outside [at_mean_arrival axi_clk]
 set port_delay [expr {0.4 * $shift_period}]
 
 # Core clock ports
+# scan_en carries no case analysis here. It is timed as an input like the other
+# scan ports, to the scan enables and the clock gates' test enables, because a
+# case analysis would start no path from it in any mode.
 set core_inputs [get_ports {tx_in_data[*] tx_in_valid obs_in_data[*] obs_in_valid slot_strobe
     slot_set[*] slot_tx scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]

@@ -311,8 +311,9 @@ read_sdc $::env(DPD_SDC)
 # Scan enable in the flow
 # The functional constraints hold scan_en low, which also switches off the hold
 # checks at the scan inputs, so the flow lifts that case analysis. Its own paths
-# to the scan and gate enables then count for hold only: they switch at the
-# 200 MHz shift clock, and sign-off times their setup in the shift mode.
+# to the scan and gate enables then count for hold only, since the functional
+# period is not theirs. Their setup is timed in the shift constraints, at 5 ns
+# with the port's 2 ns input delay, by sign-off and the path reports.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]

@@ -48,4 +48,16 @@ report "worst hold path" -path_delay min
 report "worst setup path into an SRAM macro" -path_delay max -to $macro_inputs
 report "worst setup path out of an SRAM macro" -path_delay max -through $macro_outputs
 report "worst hold path into an SRAM macro" -path_delay min -to $macro_inputs
+
+# Scan enable, timed in the shift mode alone
+if {$mode eq "shift"} {
+  foreach delay {max min} {
+    if {[llength [find_timing_paths -from [get_ports scan_en] -path_delay $delay]] == 0} {
+      puts "PATHS FAIL: no $delay path from scan_en in the shift mode"
+      exit 1
+    }
+  }
+  report "latest path from scan_en" -path_delay max -from [get_ports scan_en]
+  report "earliest path from scan_en" -path_delay min -from [get_ports scan_en]
+}
 puts "PATHS DONE"

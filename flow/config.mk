@@ -50,6 +50,11 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
+
+# The pins are held where release 1.2 placed them, so that the chip's slot
+# keeps its wiring. Placed afresh, the pin placer moves the scan and TX output
+# groups by up to 1.9 um whenever the netlist changes.
+export PIN_PLACEMENT_TCL = $(FLOW_DIR)/dpd_pins.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 

@@ -7,12 +7,6 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export SDC_FILE = $(FAST_SDC_FILE)
 export DPD_SDC = $(SDC_FILE)
 
-# Floorplan
-# The pins are the block's, as placed in its routed layout. Placed afresh,
-# the pin placer moved the scan and TX output groups by 0.9 and 1.9 um,
-# because version 2's netlist pulls on them differently.
-export PIN_PLACEMENT_TCL = $(FLOW_DIR)/dpd_pins.tcl
-
 # Timing repair
 # Every setup repair first runs with SLVT logic barred, and takes SLVT only
 # for the paths that still fail (flow/lvt_first.tcl).

@@ -17,6 +17,10 @@ export UNIT_PREFIX = u_dpd.
 export DIE_AREA = 0 0 219.240 147.493
 export CORE_AREA = 2.052 2.160 217.188 145.260
 
+# The pins are held where release 1.2 placed them, as for the block
+# (scripts/pin_file.py on that release's routed DEF).
+export PIN_PLACEMENT_TCL = $(FLOW_DIR)/dpd_taps3_pins.tcl
+
 # The array's band takes 172 of the core's 215 um at its 55% density, so
 # u_basis and u_combiner sit mostly in the north corners beside the store
 # macros, and 50% more accumulator and coefficient wires meet u_store. The

@@ -23,9 +23,10 @@ FAST_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=design_fast.json DESIGN_TOP
 
 .PHONY: signoff-fast pin-file
 
-# The block's pins for the grade's floorplan, written from the block's routed
-# DEF and committed. The sign-off's frozen check holds the grade's routed pins
-# to the block's.
+# The pins of the block and the grade, written from the block's routed DEF of
+# release 1.2 and committed, which both floorplans read. Built from that
+# release's commit, this target writes the committed file again. The
+# sign-off's frozen check holds the grade's routed pins to the block's.
 pin-file: $(ROUTED_DEF) scripts/pin_file.py
 	python3 scripts/pin_file.py --def $(ROUTED_DEF) --source "the routed DEF of dpd in release 1.2 (run rebuild_04)" \
 	  -o flow/dpd_pins.tcl

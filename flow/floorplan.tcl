@@ -129,8 +129,9 @@ set band_low [expr {$core_y0 + $capture_height + $halo}]
 set band_high [expr {$store_y - $halo}]
 set band_middle [expr {($band_low + $band_high) / 2}]
 
-# A level in the block's outline takes the block's pins as they were placed,
-# from a file of place_pin commands, so that a chip slot takes either.
+# A level whose pins the chip already plans with takes them from a file of
+# place_pin commands, because the pin placer moves some groups whenever the
+# netlist changes. A new outline places its pins by group.
 if {[info exists ::env(PIN_PLACEMENT_TCL)]} {
   source $::env(PIN_PLACEMENT_TCL)
 } else {

@@ -47,11 +47,21 @@ meco-bind: $(MECO_START_RESULTS)/6_final.odb
 	  (grep -A40 -E '^(Patch refused|Error)' $(MECO_LOGS)/6_0_meco.log; exit 1)
 	grep -E '^(Patch|Free spares|Spares used|Spares left|Nets changed)' $(MECO_LOGS)/6_0_meco.log
 
+# A fault that the changed nets' route leaves against held wiring gets one more
+# route, in which the held nets at the fault may move too, if they are wired on
+# M1 to M5 alone. From then on they count as changed nets.
 $(MECO_RESULTS)/6_1_fill.odb: $(MECO_START_RESULTS)/6_final.odb $(LATEKIT_DIR)/summary.txt $(MECO_PATCH) \
-                              eco/meco.tcl eco/meco_route.tcl eco/meco_splice.py eco/meco_load.tcl eco/meco.mk
+                              eco/meco.tcl eco/meco_route.tcl eco/meco_neighbours.py eco/meco_splice.py eco/meco_load.tcl eco/meco.mk
 	$(MAKE) --no-print-directory meco-bind
 	$(MECO_ENV) $(ORFS_MECO) run RUN_SCRIPT=$(CURDIR)/eco/meco_route.tcl RUN_LOG_NAME_STEM=6_0_meco_route > /dev/null
 	grep -E '^(Changed nets|Held nets)' $(MECO_LOGS)/6_0_meco_route.log
+	if ! grep 'Number of violations' $(MECO_LOGS)/6_0_meco_route.log | tail -1 | grep -q 'violations = 0\.'; then \
+	  python3 eco/meco_neighbours.py --drc $(MECO_RESULTS)/meco_scratch_drc.rpt --def $(MECO_RESULTS)/meco_patched.def \
+	    --nets $(MECO_RESULTS)/meco_changed_nets.txt && \
+	  $(MECO_ENV) $(ORFS_MECO) run RUN_SCRIPT=$(CURDIR)/eco/meco_route.tcl RUN_LOG_NAME_STEM=6_0_meco_route_again > /dev/null && \
+	  grep -E '^(Changed nets|Held nets)' $(MECO_LOGS)/6_0_meco_route_again.log && \
+	  cp $(MECO_LOGS)/6_0_meco_route_again.log $(MECO_LOGS)/6_0_meco_route.log; \
+	fi
 	grep 'Number of violations' $(MECO_LOGS)/6_0_meco_route.log | tail -1 | grep -q 'violations = 0\.' || \
 	  (echo "the changed nets do not route clean"; grep -A3 'violation type' $(MECO_RESULTS)/meco_scratch_drc.rpt | head -20; exit 1)
 	python3 eco/meco_splice.py --patched $(MECO_RESULTS)/meco_patched.def --routed $(MECO_RESULTS)/meco_scratch_routed.def \

@@ -617,6 +617,7 @@ foreach gate $gates {
 }
 
 set used {}
+set bared [dict create]
 foreach gate $gates {
   lassign $gate name kind out inputs
   lassign [dict get $binding $name] inst candidate mapped
@@ -625,6 +626,7 @@ foreach gate $gates {
   foreach pin $pin_names net_name $mapped {
     set iterm [$inst findITerm $pin]
     dict set changed [[$iterm getNet] getName] 1
+    dict set bared [[$iterm getNet] getName] 1
     $iterm disconnect
     if {$net_name in {0 1}} {
       set net [tie_net $inst $net_name]
@@ -646,15 +648,19 @@ foreach gate $gates {
 foreach entry $moved {
   lassign $entry iterm new
   dict set changed [[$iterm getNet] getName] 1
+  dict set bared [[$iterm getNet] getName] 1
   $iterm disconnect
   set net [patch_net $new]
   $iterm connect $net
   dict set changed [$net getName] 1
 }
 
-# Changed nets lose their wiring, to be routed again on the lower layers
+# A changed net that lost a pin loses its wiring, to be routed again on the
+# lower layers. A net that only gained pins keeps its wiring, and the router
+# adds the branches to it. Routed afresh, such a net had to reach its old pins
+# in a dense spot on other tracks, and one of them kept a spacing fault.
 set unrouted 0
-foreach name [dict keys $changed] {
+foreach name [dict keys $bared] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set wire [$net getWire]
@@ -681,5 +687,5 @@ foreach entry $used {
 }
 puts "Spares used: [join [lmap kind [lsort [dict keys $kinds]] {format "%s %d" $kind [dict get $kinds $kind]}] {, }]"
 puts "Spares left: [join [lmap kind [lsort [dict keys $free]] {format "%s %d" $kind [llength [dict get $free $kind]]}] {, }]"
-puts "Nets changed: [dict size $changed], of them $unrouted unrouted"
+puts "Nets changed: [dict size $changed], of them $unrouted unrouted and [expr {[dict size $changed] - [dict size $bared]}] kept with their wiring"
 write_def $::env(RESULTS_DIR)/meco_patched.def

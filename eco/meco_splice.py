@@ -45,10 +45,10 @@ def main():
     for statement in patched:
         name = name_of(statement).replace("\\", "")
         if name in changed and name in wiring:
-            if "+ ROUTED" in statement:
-                sys.exit(f"{arguments.patched}: changed net {name} still has wiring")
             spliced.append(wiring[name])
             replaced += 1
+        elif name in changed and "+ ROUTED" in statement:
+            sys.exit(f"{arguments.routed}: changed net {name} lost the wiring that it kept")
         else:
             spliced.append(statement)
     pins = {name_of(statement).replace("\\", ""): len(re.findall(r"\(\s*\S+\s+\S+\s*\)", statement.split("+")[0]))

@@ -97,7 +97,7 @@ Clocks and resets
 
 The mean arrivals of the two clocks at their registers differ by 3.2 ps at SS, 11.0 ps at TT and 16.7 ps at FF, so the chip may drive both pins from one balanced point.
 
-``rst_n`` and ``axi_rst_n`` are asynchronous and active low. The block synchronizes each in its own domain with plain flip-flops, so a reset is only seen while its clock runs. The logic behind a reset leaves it on the fourth rising edge of its own clock at which the pin is high, and a core reset needs ``rst_n`` low at one ``clk`` edge only. The testbench applies core resets of one to twelve ``clk`` cycles and AXI resets of ten ``axi_clk`` cycles, so hold ``axi_rst_n`` low for at least 10 cycles of ``axi_clk`` and ``rst_n`` for at least one ``clk`` edge, each with its clock running. Either reset can be applied alone, as the interface page describes.
+``rst_n`` and ``axi_rst_n`` are asynchronous and active low. The block synchronizes each in its own domain with plain flip-flops, so a reset is only seen while its clock runs. The logic behind a reset leaves it on the fourth rising edge of its own clock at which the pin is high. Hold ``rst_n`` and ``axi_rst_n`` low for at least the shortest pulses that :doc:`interface` gives in section Resets, each with its clock running. Either reset can be applied alone, as the interface page describes.
 
 Power
 -----
@@ -277,7 +277,7 @@ Insertion delays on the extracted layout of run spares_01, the derivative of rel
      - 114.7, 115.9, 117.1
      - none
 
-The mean arrivals of the two clocks at their registers differ by 8.2 ps at SS, 15.7 ps at TT and 20.9 ps at FF. The resets are as for the block: ``axi_rst_n`` low for at least 10 cycles of ``axi_clk`` and ``rst_n`` for at least one ``clk`` edge, each with its clock running.
+The mean arrivals of the two clocks at their registers differ by 8.2 ps at SS, 15.7 ps at TT and 20.9 ps at FF. The resets are as for the block.
 
 Scan keeps sixteen chains. In run spares_01, with the spare flops in, chains 0 to 14 hold 577 to 589 flops each on ``clk`` (8,748 together, 124 of them spares) and chain 15 holds the 114 AXI flops and 8 spares on ``axi_clk``, 8,870 flops in all. A full load or unload takes 589 shift cycles, 2.95 us at 200 MHz.
 

@@ -106,7 +106,7 @@ Ports
      - north
      - scan chain outputs, 0 in the RTL until scan is inserted
 
-The AXI4-Lite port has ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[15:0]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid`` and ``s_axi_rready``. There are no protection signals, because the block treats every access alike. As in AXI4-Lite, ``s_axi_bresp`` and ``s_axi_rresp`` mean something only while ``s_axi_bvalid`` and ``s_axi_rvalid`` are high. A write is accepted at its address handshake, and its data may follow later. How many cycles an access takes is not fixed, and the waits given on this page are bounds.
+The AXI4-Lite port has ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[15:0]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid`` and ``s_axi_rready``. There are no protection signals, because the block treats every access alike. As in AXI4-Lite, ``s_axi_bresp`` and ``s_axi_rresp`` mean something only while ``s_axi_bvalid`` and ``s_axi_rvalid`` are high. A write is accepted at its address handshake, and its data may follow later. How many cycles an access takes is not fixed, and the waits given on this page are bounds. The core executes an access to a core register at one ``clk`` edge, at least 4 cycles after the address handshake. With no other access waiting, the response can be taken at an ``axi_clk`` edge at most 8 ``clk`` cycles after the address handshake (after the data handshake, for a write) for a register, 12 for a snapshot word and 18 for a store word, waits for capture, replay, set loads and write-backs included.
 
 In the tables below a "cycle" is one ``clk`` period. Cycle c is the period that ends with the rising edge at which an input is sampled, and an output that is "high in cycle c" is stable from just after the edge that starts cycle c.
 
@@ -128,7 +128,7 @@ Downlink strobe (``slot_tx`` = 1)
    Every TX sample accepted in the strobe's cycle or later is predistorted with set ``slot_set``, both coefficients and LO-leakage offset. Samples accepted before the strobe's cycle still use the previous set. The strobe must come no later than the first sample of its slot, and no gap between the strobe and that sample is needed.
 
 Uplink strobe (``slot_tx`` = 0)
-   TX samples accepted in the strobe's cycle or later are dropped, and ``TX_DROPPED`` is set by the first of them. Samples accepted earlier leave the block normally. ``slot_set`` is not read.
+   TX samples accepted in the strobe's cycle or later are dropped. Every dropped sample sets ``TX_DROPPED``, so a sample dropped after a clear sets it again within the same slot. Samples accepted earlier leave the block normally. ``slot_set`` is not read.
 
 After a core reset the block is in an uplink slot and has no set loaded, so TX samples are dropped until the first downlink strobe.
 
@@ -137,20 +137,20 @@ A set is read from the coefficient store when the strobe arrives, so an AXI writ
 Capture
 -------
 
-Writing 1 to ``CONTROL.CAPTURE_START`` arms a capture of N = ``CAPTURE_CONFIG.LENGTH_MINUS_ONE`` + 1 samples from each stream, with the configuration as it stands at that write. The TX capture takes the first N samples that leave on ``tx_out_data`` from the first output sample after the write onwards (the first one at cycle c0). The observation capture takes the first N samples with ``obs_in_valid`` high in cycle c0 + ``OBS_DELAY`` or later. Sample s of each stream is stored at window address 4s.
+Writing 1 to ``CONTROL.CAPTURE_START`` arms a capture of N = ``CAPTURE_CONFIG.LENGTH_MINUS_ONE`` + 1 samples from each stream, with the configuration as it stands at that write. The TX capture takes the first N samples loaded into ``tx_out_data`` at or after the ``clk`` edge that follows the one where the core executes the write (the first one at cycle c0). The observation capture takes the first N samples with ``obs_in_valid`` high in cycle c0 + ``OBS_DELAY`` or later. Sample s of each stream is stored at window address 4s. With N odd, the capture also writes sample N of both windows, as a copy of sample N - 1.
 
-``OBS_DELAY`` is the loop delay from the ``tx_out`` pins through the upconverter, the amplifier and the observation receiver back to the ``obs_in`` pins, in cycles, from 0 to 1,023. With it set to the loop delay, observation sample s is the amplifier's response to TX sample s. For example, a loop of 100 samples at 552.96 Msps is 200 cycles, and the observation capture then starts 200 cycles after the TX capture. The block does not check the value, and a wrong one leaves the two snapshots misaligned, so a fit from them pulls the coefficients toward zero. When both streams are complete, ``STATUS.CAPTURE_VALID`` is set, ``STATUS.CAPTURE_BUSY`` clears and the event ``CAPTURE_DONE`` is set. Samples are taken whenever they come, so a capture may span several downlink slots.
+``OBS_DELAY`` is the loop delay from the ``tx_out`` pins through the upconverter, the amplifier and the observation receiver back to the ``obs_in`` pins, in cycles, from 0 to 1,023. With it set to the loop delay, observation sample s is the amplifier's response to TX sample s, provided that ``obs_in_valid`` is high exactly for the responses to the TX output samples, that is ``tx_out_valid`` delayed through the loop. For example, a loop of 100 samples at 552.96 Msps is 200 cycles, and the observation capture then starts 200 cycles after the TX capture. The block does not check the value, and a wrong one leaves the two snapshots misaligned, so a fit from them pulls the coefficients toward zero. When both streams are complete, ``STATUS.CAPTURE_VALID`` is set, ``STATUS.CAPTURE_BUSY`` clears and the event ``CAPTURE_DONE`` is set. The two status bits change at most 3 cycles after the last sample of the capture, counting a TX sample from the edge at which it is loaded into ``tx_out_data`` and an observation sample from the edge that samples it, and ``CAPTURE_DONE`` is in ``EVENTS`` at most 6 cycles after that sample. Samples are taken whenever they come, so a capture may span several downlink slots. The two streams are counted apart, so a receiver that keeps sending through a gap in the TX output (an uplink slot, or a pause in crest-factor reduction) shifts the observation snapshot against the TX one from the gap on.
 
 A new ``CAPTURE_START`` clears ``CAPTURE_VALID`` and restarts the capture, also while one is running. While an adaptation run is active (``ADAPT_BUSY``), ``CAPTURE_START`` is refused with SLVERR and nothing changes, because the replay is reading the snapshot.
 
 Adaptation
 ----------
 
-Writing 1 to ``CONTROL.ADAPT_START`` sets ``STATUS.ADAPT_PENDING``. A run starts when all of these hold: a request is pending, the block is in an uplink slot, ``CAPTURE_VALID`` is 1, no capture is running, and the transmit pipeline is empty. It then clears ``ADAPT_PENDING``, sets ``ADAPT_BUSY``, latches ``ADAPT_CONFIG``, and loads set ``ADAPT_CONFIG.SET`` into the array.
+Writing 1 to ``CONTROL.ADAPT_START`` sets ``STATUS.ADAPT_PENDING``. A run starts when all of these hold: a request is pending, the block is in an uplink slot, ``CAPTURE_VALID`` is 1, no capture is running, and the transmit pipeline is empty. It then clears ``ADAPT_PENDING``, sets ``ADAPT_BUSY``, latches ``ADAPT_CONFIG``, and loads set ``ADAPT_CONFIG.SET`` into the array. This happens at most 5 cycles after the later of the edge that samples the last slot strobe and the edge at which the last of the other conditions came to hold: the core executing ``ADAPT_START``, ``CAPTURE_VALID`` being set, or the last TX sample being loaded into ``tx_out_data``.
 
 A run is ``PASSES_MINUS_ONE`` + 1 passes over the N captured sample pairs, one pair every 4 cycles. The first pass starts from the accumulators of the latched set as the store holds them at the start of the run. Each pass starts with empty delay lines and ends when the last update has landed. An uplink strobe during a run changes nothing in it. It neither loads nor swaps a set, whatever its ``slot_set``, and the run goes on with the latched set and writes back into it. After the last pass the coefficients are written back into words 0 to 2 of the same set, word 3 (the LO-leakage offset) is left as it was, ``ADAPT_BUSY`` clears and ``ADAPT_DONE`` is set. The fitted coefficients are exactly those of the delayed-LMS equations of the specification.
 
-A downlink strobe during a run, before its write-back has started, abandons the run. Nothing is written back, ``ADAPT_BUSY`` clears, ``ADAPT_ABANDONED`` is set and the request is not kept. The strobe's set is then loaded as for any downlink strobe, and the first TX sample of the slot has the normal latency. A downlink strobe during the write-back waits for it, and the run counts as done.
+A downlink strobe during a run, before its write-back has started, abandons the run. Nothing is written back, ``ADAPT_BUSY`` clears, ``ADAPT_ABANDONED`` is set and the run's request is not kept. An ``ADAPT_START`` written during the run stays pending and runs at the next chance. The strobe's set is then loaded as for any downlink strobe, and the first TX sample of the slot has the normal latency. A downlink strobe during the write-back waits for it, and the run counts as done.
 
 Resets
 ------
@@ -169,7 +169,7 @@ Resets
      - AXI protocol state, ``EVENTS``, ``IRQ_ENABLE``, ``irq``, the read data path
      - the core with its configuration: the transmit path, a running capture or adaptation, and events raised while the AXI domain is in reset, which reach ``EVENTS`` after it
 
-Each reset pin enters a two-flop synchronizer and a register tree, so the logic behind it leaves reset on the fourth rising edge of its own clock at which the pin is sampled high. ``rst_n`` low at a single rising edge of ``clk`` is enough: it gives a core reset of one cycle, which clears the same state as a longer one, gated registers included. The ports behind a reset accept no transfer until it ends:
+Each reset pin enters a two-flop synchronizer and a register tree, so the logic behind it leaves reset on the fourth rising edge of its own clock at which the pin is sampled high. With the pin first sampled low at edge L, also for a pulse of one edge, the logic behind it works normally at edges L to L + 3 and is reset from L + 4. TX output samples therefore still leave at L to L + 3, and ``s_axi_arready``, which the reset gates directly, falls just after L + 3. ``rst_n`` low at a single rising edge of ``clk`` is enough: it gives a core reset of one cycle, which clears the same state as a longer one, gated registers included. ``axi_rst_n`` must be low for at least five ``axi_clk`` edges, so that the AXI reset has taken hold when the pin rises, as the list below assumes. After a shorter pulse the AXI domain is still reset, but its ready outputs may be high at the first edges with the pin high, and a response may follow the pulse. The ports behind a reset accept no transfer until it ends:
 
 - ``tx_in_valid``, ``obs_in_valid`` and ``slot_strobe`` are ignored while the core is in reset and at the first four ``clk`` edges at which ``rst_n`` is high. They are honoured from the fifth.
 - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI domain is in reset and until the fourth ``axi_clk`` edge at which ``axi_rst_n`` is high, and ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low. An access presented in the first cycle after that completes normally. ``s_axi_rdata`` is 0 while ``s_axi_rvalid`` is low.
@@ -233,9 +233,11 @@ Every register is 32 bits wide at a word-aligned address, and address bits 1:0 a
      - core
      - [10:0] ``LENGTH_MINUS_ONE`` (reset 2047), [25:16] ``OBS_DELAY`` in cycles (reset 0)
 
-``irq`` is high while any bit of ``EVENTS`` and its enable are both 1. An event is raised in the core as a level that is held until the AXI domain has taken it, so each event sets its ``EVENTS`` bit exactly once, whichever ``clk`` edge it came on. Writing 1 to an ``EVENTS`` bit clears it. If the same event arrives in the cycle of that write, the bit stays set.
+``STATUS`` changes at the edge of its cause: ``SLOT_TX`` and ``ACTIVE_SET`` at the edge that samples an accepted strobe, ``CAPTURE_BUSY`` and ``CAPTURE_VALID`` at the edge where a capture ends, ``ADAPT_PENDING`` and ``ADAPT_BUSY`` at the edge where a run starts, and ``ADAPT_BUSY`` again at the edge where the run ends, which for an abandoned run is the strobe's. A read returns ``STATUS`` as it stands at the edge where the core executes the read, so a read whose address handshake comes at or after a change returns it.
 
-``BASIS_SHIFT`` may change while samples flow. Samples accepted at least 8 cycles after the write response use the new shifts, and a sample in between uses the old or the new shift of each branch. ``ADAPT_CONFIG`` is latched at the start of a run and ``CAPTURE_CONFIG`` at ``CAPTURE_START``, so writes to them during a run or capture take effect at the next one.
+An event is raised in the core as a level that is held until the AXI domain has taken it, so each event sets its ``EVENTS`` bit exactly once, whichever ``clk`` edge it came on. The bit is set 2 to 4 cycles after the event's cause, which is the edge that samples the TX sample or strobe behind it, or the edge at which ``STATUS`` changes for the end of the capture or run. An event that comes again while the previous one is still crossing waits for it, and its bit may then take up to 7 cycles. A read returns ``EVENTS`` as it stands just after its address handshake. Writing 1 to an ``EVENTS`` bit clears it. If the same event arrives in the cycle of that write, the bit stays set. ``irq`` follows ``EVENTS`` and ``IRQ_ENABLE`` one ``axi_clk`` cycle later: it is high in each ``axi_clk`` cycle after one in which any bit of ``EVENTS`` and its enable are both 1.
+
+``BASIS_SHIFT`` may change while samples flow. Samples accepted 4 or more cycles before the write's address handshake use the old shifts, samples accepted at least 8 cycles after the write response use the new shifts, and a sample in between uses the old or the new shift of each branch. Replayed samples of an adaptation run use ``BASIS_SHIFT`` as it stands, sample by sample, as TX samples do, because it is not latched for a run. ``ADAPT_CONFIG`` is latched at the start of a run and ``CAPTURE_CONFIG`` at ``CAPTURE_START``, so writes to them during a run or capture take effect at the next one.
 
 Memory windows
 --------------
@@ -259,7 +261,7 @@ Memory windows
 
 A write to a snapshot window ends with SLVERR. A snapshot read during a capture returns the old or the new sample at that address. A sample that was never captured since power-up reads as an undefined value.
 
-A set is four 256-bit words. Coefficient i = b x ``TAPS`` + t of branch b (0 to 4 in the order of ``BASIS_SHIFT``) and tap t is in word i / 6 (integer division), bits [40j+19:40j] for the real accumulator and [40j+39:40j+20] for the imaginary one, with j = i mod 6. Word 3 holds the LO-leakage offset, I in bits [31:16] and Q in bits [15:0]. The other bits are spare. Write-back rewrites all of words 0 to 2 and clears their spare bits, and it never writes word 3. The store is undefined at power-up, so software writes every set before a slot names it.
+A set is four 256-bit words. Coefficient i = b x ``TAPS`` + t of branch b (0 to 4 in the order of ``BASIS_SHIFT``) and tap t is in word i / 6 (integer division), bits [40j+19:40j] for the real accumulator and [40j+39:40j+20] for the imaginary one, with j = i mod 6. Word 3 holds the LO-leakage offset, I in bits [31:16] and Q in bits [15:0]. The other bits are spare and, unlike reserved register bits, keep what software writes. Write-back rewrites all of words 0 to 2 and clears their spare bits, and it never writes word 3. The store is undefined at power-up, so software writes every set before a slot names it.
 
 A store write is a read-modify-write of one 256-bit word. A write to words 0 to 2 of the set that a running adaptation uses (``ADAPT_BUSY`` and s = the latched ``SET``) ends with SLVERR and nothing is written. Word 3 of that set may be written.
 

@@ -75,7 +75,7 @@ For an input sample x = (I, Q) of 16 bits each:
    * - v4
      - (I·m2, -(Q·m2)), branch conj(x\|x\|²)
 
-Each branch b has its own shift s_b from ``BASIS_SHIFT``, and the basis value is φb = (sat12(rnd(vb.I, s_b)), sat12(rnd(vb.Q, s_b))). The reset shifts (4, 19, 19, 4, 19) bring a full-scale sample to about 2^11 in every branch. Every branch needs only multiplies and adds, so no square root appears, as in the odd-order parallel Hammerstein model of *Digital Predistortion Filter on a TTA Multiprocessor* (section 2, Digital Predistortion).
+Each branch b has its own shift s_b from ``BASIS_SHIFT``, and the basis value is φb = (sat12(rnd(vb.I, s_b)), sat12(rnd(vb.Q, s_b))). The reset shifts (4, 19, 19, 4, 19) bring every branch to 2^11 only at a corner of the range, such as (-32,768, -32,768), where m2 = m4 = 32,768. A sample at full scale on one axis, for example (32,767, 0), has m2 = 16,383 and m4 = 8,191, and its five branches come to 2,048, 1,024, 512, 2,048 and 1,024 before sat12 holds the two 2,048 at 2,047. At that amplitude x\|x\|² and conj(x\|x\|²) are therefore half of x, and x\|x\|⁴ a quarter. Every branch needs only multiplies and adds, so no square root appears, as in the odd-order parallel Hammerstein model of *Digital Predistortion Filter on a TTA Multiprocessor* (section 2, Digital Predistortion).
 
 Filter and output
 ~~~~~~~~~~~~~~~~~
@@ -305,7 +305,7 @@ Clock and power structure
 
 No SLVT flip-flop is used, because of its leakage at SS 100 C. SLVT logic cells go only where timing needs them, aiming at 15% of instances against the limit of 32%.
 
-Supplies are VDD and VSS. Standard-cell rails run on M1 and M2, with straps on M5 and M6 that also cover the macros, straps on M7, and a mesh on M8 and M9 that carries the block's supply pins on M9. Signal routing stops at M7. The grid is sized for a static drop of at most 2.5% on each rail, with 3 mW for each 256 x 64 macro and 4 mW for each 64 x 256 macro. At chip level the block's drop adds to the chip grid's, so the 2.5% is the block's own share.
+Supplies are VDD and VSS. Standard-cell rails run on M1 and M2, with straps on M5 and M6 that also cover the macros, straps on M7, and a mesh on M8 and M9 that carries the block's supply pins on M9. Signal routing stops at M7. The grid is sized for a static drop of at most 2.5% on each rail, with 3 mW for each 256 x 64 macro and 4 mW for each 64 x 256 macro. At chip level the block's drop adds to the chip grid's, so the 2.5% is the limit for the chip grid and the block together, and the chip grid gets what the block leaves.
 
 Test
 ----

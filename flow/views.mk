@@ -59,7 +59,7 @@ define check_views
 	  VIEWS_GDS=$(abspath $(VIEWS_GDS)) VIEWS_LEF_FILES="$(LEF_FILES)" \
 	  $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIB_FILES_$(corner)="$(VIEWS_LIB_FILES_$(corner))") \
 	  > /dev/null || status=1; \
-	grep -E '^(Abstract|Worst figure|Chip timing|clock-to-output|setup|hold|clk insertion|VIEWS|Error)' $(VIEWS_WORK)/check.log; \
+	grep -E '^(Abstract|Worst figure|Chip timing|clock-to-output|setup|hold|clk insertion|scan_en|VIEWS|Error)' $(VIEWS_WORK)/check.log; \
 	exit $$status
 endef
 

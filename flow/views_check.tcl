@@ -50,7 +50,12 @@ proc liberty_figures {file} {
     if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} continue
     if {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line -> table]} continue
     if {$table ne "" && [regexp {values\(\s*"\s*([-+0-9.eE]+)} $line -> value]} {
-      foreach key [list "[regsub {\[\d+\]$} $pin {}] $type" "* $type"] {
+      set base [regsub {\[\d+\]$} $pin {}]
+      set keys [list "$base $type"]
+      if {$base ne "scan_en"} {
+        lappend keys "* $type"
+      }
+      foreach key $keys {
         if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
           dict set figures $key $value
         }
@@ -330,6 +335,7 @@ set rows {
   "clk insertion, latest"          "clk max_clock_tree_path"
 }
 set worst {}
+set scan_enable {}
 foreach mode $modes {
   set sdc_name [file tail $::env(VIEWS_SDC_$mode)]
   foreach corner $corners {
@@ -345,6 +351,11 @@ foreach mode $modes {
       continue
     }
     set figures [liberty_figures $folder/$view]
+    foreach type {setup_rising hold_rising} {
+      if {[dict exists $figures "scan_en $type"]} {
+        dict set scan_enable $mode $corner $type [dict get $figures "scan_en $type"]
+      }
+    }
 
     if {![dict exists $figures comment] ||
         ![regexp {^(\S+) at (\S+): (.*)$} [dict get $figures comment] -> model_sdc model_corner clock_text]} {
@@ -443,9 +454,10 @@ foreach mode $modes {
 }
 
 # Modes alike
-# The scan enable held by case analysis disables no port arc, because the scan
-# flops' checks have no condition on it. So the two modes' models of one
-# corner and database must agree in every port arc.
+# A case analysis on the scan enable would disable no other port arc, because
+# the scan flops' checks have no condition on it. So the two modes' models of
+# one corner and database must agree in every port arc but scan_en's, which
+# is checked on its own below.
 foreach corner $corners {
   foreach {label key} [list clock-to-output $clock_to_output setup $setup hold "* hold_rising"] {
     set values {}
@@ -456,6 +468,27 @@ foreach corner $corners {
     }
     if {[llength $values] == [llength $modes] && [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] > 1.0} {
       lappend faults "the worst $label at $corner differs between [join $modes { and }]: [join $values { against }] ps"
+    }
+  }
+}
+
+# Scan enable
+# The shift constraints time scan_en, so every shift model has its setup and
+# hold arcs. The functional constraints hold it at 0, so no functional model
+# has one.
+foreach corner $corners {
+  foreach mode $modes {
+    set view ${design}_${mode}_$corner.lib
+    if {$view ni $present} continue
+    foreach type {setup_rising hold_rising} {
+      set timed [dict exists $scan_enable $mode $corner $type]
+      if {$mode eq "shift" && !$timed} {
+        lappend faults "$view has no scan_en $type arc"
+      } elseif {$mode ne "shift" && $timed} {
+        lappend faults "$view has a scan_en $type arc, which its constraints rule out"
+      } elseif {$timed} {
+        puts [format "scan_en %s at %s in %s: %s ps" $type $corner $mode [dict get $scan_enable $mode $corner $type]]
+      }
     }
   }
 }

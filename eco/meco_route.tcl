@@ -103,6 +103,24 @@ puts "Held nets taken out: [llength $held], their wiring near the change kept as
 
 # Route on the lower layers alone
 set_routing_layers -signal $::env(MECO_BOTTOM_LAYER)-$::env(MECO_TOP_LAYER)
+
+# A changed net that spans more than 60 um keeps to M4 and M5, whose wider
+# wires have less resistance. On M2 for a third of its length, a 163 um net
+# of one spare buffer reached a slew of 355 ps, over the library's 320 ps.
+set long {}
+foreach name $routed {
+  set net [$block findNet $name]
+  set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+  set span [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] +
+                  [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]}]
+  if {$span > 60 * $dbu} {
+    lappend long $name
+  }
+}
+foreach name $long {
+  set_net_routing -layers M4-M5 [get_nets $name]
+}
+puts "Changed nets over 60 um, kept to M4 and M5: [llength $long]"
 global_route -verbose
 detailed_route -bottom_routing_layer $::env(MECO_BOTTOM_LAYER) -top_routing_layer $::env(MECO_TOP_LAYER) \
   -output_drc $::env(MECO_DRC_REPORT) -verbose 1

@@ -53,8 +53,8 @@ rcx = "build/latekit/rcx_patterns.rules"
 [frozen]
 start = "build/dpd_taps3/route/dpd_taps3.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change: the base cells, fill, pins, outline and clock tree stay as signed off, and the patch is drawn from spare cells and wired on M1 to M5, so only the masks of M1 to M5 and V1 to V4 change"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change: the base cells, fill, pins, outline and clock tree stay as signed off, and the patch is drawn from spare cells and wired on M1 to M5. One net that the patch taps, u_dpd.u_combiner._00074_ (total_real[18]), runs on M6 in the base, and the router routes a net with wire above its top layer anew, so V5 and M6 change too"
 
 [[mode]]
 name = "func"

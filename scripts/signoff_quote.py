@@ -62,7 +62,7 @@ def main():
         if not path:
             sys.exit(f"{pair}: expected LEVEL=REPORT_JSON")
         closing = [re.sub(r"^\d\d:\d\d:\d\d ", "", line) for line in log
-                   if re.search(rf"SIGNOFF \S+ {re.escape(level)}:", line)]
+                   if re.search(rf"SIGNOFF \S+ {re.escape(level)}( \(not signed off\))?:", line)]
         if len(closing) != 1:
             sys.exit(f"{args.log}: {len(closing)} SIGNOFF lines for {level}, expected one")
         lines.append(f"{level} ({path})")

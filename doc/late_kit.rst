@@ -103,6 +103,40 @@ Release 1.2 rebuilds the block with spare cells (run spares_01), so the ECO was 
 
 A trial run (eco_probe) asked the same script for 25 ps of setup margin, to see the ECO path work on this block. It sized 120 cells and added 29 buffers, 0.29% of the instances, moved none, routed 521 nets again without a router violation, and passed its bounds. Its result is not handed over.
 
+On the base of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 rebuilds the block from synthesis (run respin_01), so the ECO was taken a third time, with the same script and goal. The base again had no banned cell. The ECO resized one cell, an LVT swap, added none and routed 5 nets again. Its bounds check passed (1 of 52,302 instances changed, 0.00%), and the whole sign-off with ``signoff/dpd_eco.toml`` gave SIGNOFF PASS with its goal met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - signed off (respin_01)
+     - after the ECO (respin_01)
+     - change
+   * - instances changed
+     - 
+     - 1 of 52,302
+     - 0.00%
+   * - SLVT share of instances
+     - 5.9% (2,822 of 48,092)
+     - 5.9% (2,822 of 48,092)
+     - none
+   * - setup slack at SS
+     - +20.2 ps
+     - +21.3 ps
+     - +1.1 ps
+   * - hold slack at FF
+     - +8.9 ps
+     - +9.3 ps
+     - +0.4 ps
+   * - power at the workload (TT)
+     - 67.72 mW
+     - 67.88 mW
+     - +0.16 mW
+
 What the update would have cost without the bar
 -----------------------------------------------
 

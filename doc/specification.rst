@@ -201,7 +201,7 @@ Both clocks arrive as ports, so every AXI port has its own clock at the boundary
 
 Each reset pin enters a two-flop synchronizer (``dpd_reset_sync``) in its own domain, and the synchronized reset is fanned out through a pipelined register tree, so no flop sees an asynchronous reset. Datapath registers carry no reset. Every clock gate's enable is ORed with its domain's synchronized reset and comes from flops on the ungated root, so every gated flop gets clock edges during the whole reset.
 
-Scan shift runs at 200 MHz, with the tester clock on both clock ports and ``scan_en`` at 1.
+Scan shift runs at 200 MHz, with the tester clock on both clock ports and ``scan_en`` at 1. The shift constraints time ``scan_en`` itself as an input with the scan ports' budget below, to the scan enables of every flop and the clock gates' test enables.
 
 Memories
 --------
@@ -277,7 +277,7 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as it is tall, sized at the floorplan so that the standard cells and the ten macros fill 52% of the core. The macros take 8,730 um² (eight 256 x 64 macros of 16.72 x 42.0 um, 702 um² each, and two 64 x 256 macros of 33.25 x 46.8 um, 1,556 um² each). With A the synthesized cell area, the core area is (A + 8,730 um²) / 0.52, its height is the square root of that over 1.5, and its width 1.5 times the height. For an example, A = 7,000 um² gives 30,250 um², a core of 213 x 142 um.
 
-The outline was sized this way once, at RTL freeze, and is now fixed. At two taps per branch the floorplan of run route_04 found 14,499 um² of cells and macros, so 52% asks for 27,882 um², a core of 204.5 x 136.3 um. With a 2 um margin on each side that gave the die, 208.502 x 140.341 um (29,261 um²). The core then snapped inward to whole rows and sites, 504 rows of 0.27 um and 3,786 sites of 0.054 um, and is 204.444 x 136.080 um (27,821 um², 52.1%) with its lower left corner at (2.052, 2.160) um. The flow settings give these die and core boxes as numbers, so a later netlist no longer moves the outline, the pins or the macros, and the chip can plan with them. The layout check still judges the synthesized netlist against 52% of that core, within one point.
+The outline was sized this way once, at RTL freeze, and is now fixed. At two taps per branch the floorplan of run route_04 found 14,499 um² of cells and macros, so 52% asks for 27,882 um², a core of 204.5 x 136.3 um. With a 2 um margin on each side that gave the die, 208.502 x 140.341 um (29,261 um²). The core then snapped inward to whole rows and sites, 504 rows of 0.27 um and 3,786 sites of 0.054 um, and is 204.444 x 136.080 um (27,821 um², 52.1%) with its lower left corner at (2.052, 2.160) um. The flow settings give these die and core boxes as numbers, and the floorplan takes the pins from a file of the positions that release 1.2 gave them (``flow/dpd_pins.tcl``, ``flow/dpd_taps3_pins.tcl`` for the derivative), so a later netlist moves neither the outline, the pins nor the macros, and the chip can plan with them. The layout check still judges the synthesized netlist against 52% of that core, within one point.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +395,7 @@ Version 2 of the interface adds the clip counter: the register ``CLIP_COUNT`` at
 
 The combiner flags a transmit sample whose I or Q lies outside 16 bits before the saturation. The flag is one register on the ungated clock, high only in the cycle before the sample is loaded into the output register, and a replayed sample or a core reset, however short, keeps it low. ``u_regs`` counts the flags in an 8-bit counter that holds at 255, with the saturation kept in a flag of its own that is set as the count steps from 254 to 255. A clear is registered once, so it clears the count at the edge after the write executes, and it wins over a flag at that edge. An access executes in the cycle after the edge that captures its request, so ``u_regs`` decodes the three kinds of access that version 2 adds (any access to ``ID``, a read of ``CLIP_COUNT`` and a ``CONTROL`` write with ``CLIP_CLEAR`` set) from the request at every edge, each into a register of its own, which in the executing cycle holds the decode of the access. The new terms of the response are one XOR each on the version 1 value: version 1 leaves 0 in the count bits and in bit 9 of ``ID``, and 1 in bit 8 of ``ID`` and in the error of an access to 0x0020. That is fourteen flops, the clip flag, the count, its saturation flag, the three access registers and the clear, with their gates, added to ``dpd_combiner`` and ``dpd_registers`` and wired through ``dpd``. The version 1 logic is kept as it is, and the change reads only its registers and the input of each response flop, so that it can be made from spare cells.
 
-We take version 2 as a metal-only change on the spare cells of release 1.2's bases, the block after its late kit update and the derivative. The base cells, fill, pins, outline and clock tree stay as signed off, the new logic is drawn from spare cells and wired on the lower metals, and the grid's top layers are held. Its sign-off configurations are ``signoff/dpd_meco.toml`` and ``signoff/dpd_taps3_meco.toml``, with the design files ``design_meco.json`` and ``design_taps3_meco.json``.
+We take version 2 as a metal-only change on the spare cells of the bases, the block after its late kit update and the derivative. The base cells, fill, pins, outline and clock tree stay as signed off, the new logic is drawn from spare cells and wired on the lower metals, and the grid's top layers are held. Its sign-off configurations are ``signoff/dpd_meco.toml`` and ``signoff/dpd_taps3_meco.toml``, with the design files ``design_meco.json`` and ``design_taps3_meco.json``.
 
 The released RTL in ``rtl/`` and the testbench in ``tb/`` stay at version 1. Version 2 is kept as patches in ``eco/v2/``, one for each file it changes, and ``make v2`` applies them to a copy in ``build/v2/``: every ``rtl/*.sv``, the model and the testbench, and the new file of version 2 tests ``tb/dpd_tb_v2.svh``. A hunk whose context no longer matches stops the build. The testbench of version 2 runs every version 1 test with ID version 0x02 expected, checks every read of ``CLIP_COUNT`` against the model's count of clipped outputs, and ends every run with such a read. It adds its own tests to five of the twelve runs with ``+v2test=NAME``, because the sign-off takes at most twelve runs of a bench:
 
@@ -405,7 +405,7 @@ The released RTL in ``rtl/`` and the testbench in ``tb/`` stay at version 1. Ver
 
    * - run
      - version 2 test
-   * - ``+test=registers +seed=2 +v2test=clip_count``
+   * - ``+test=registers +seed=2 +shift_write +v2test=clip_count``
      - I alone, Q alone and both clipped, outputs exactly on full scale, the hold at 255, clears in mid-traffic and at the edge of a clipped sample, writes that must not clear
    * - ``+test=resets +seed=4 +v2test=clip_resets``
      - a core reset and an AXI reset in mid-traffic, each with an access in the first cycle after it
@@ -488,6 +488,6 @@ Most ports meet a register at their pin. ``slot_strobe``, ``slot_tx`` and ``obs_
 
 In cycles nothing changes. The forward path takes one sample every two cycles with a latency of exactly 20 cycles, on which the observation alignment is built, adaptation takes four cycles per captured sample, and the error loop 16 cycles. Registers, modes, scan chains and the reset and clock-gate structure are the block's.
 
-The grade is built from the patched RTL of version 2 (``make v2``) at ``TAPS`` = 2, with module ``dpd`` as top, so that the locked testbench, which instantiates ``dpd``, runs on it and the hand-off views keep the cell name ``dpd``. Its design file is ``design_fast.json`` and its sign-off configuration ``signoff/dpd_fast.toml``. It is built on the late kit update from synthesis on, with spare cells, and every target of the block runs for it as ``make fast-TARGET`` into ``build/dpd_fast/``. The constraints keep one body per mode: ``constraints/dpd_fast_func.sdc`` and ``constraints/dpd_fast_shift.sdc`` only set the core period and read the block's files, and the AXI period, the scan port budgets and the reset bound follow from it.
+The grade is built from the patched RTL of version 2 (``make v2``) at ``TAPS`` = 2, with module ``dpd`` as top, so that the testbench, which instantiates ``dpd``, runs on it and the hand-off views keep the cell name ``dpd``. Its design file is ``design_fast.json`` and its sign-off configuration ``signoff/dpd_fast.toml``. It is built on the late kit update from synthesis on, with spare cells, and every target of the block runs for it as ``make fast-TARGET`` into ``build/dpd_fast/``. The constraints keep one body per mode: ``constraints/dpd_fast_func.sdc`` and ``constraints/dpd_fast_shift.sdc`` only set the core period and read the block's files, and the AXI period, the scan port budgets and the reset bound follow from it.
 
 Synthesis reads the block's constraints, so the synthesized netlist is that of ``dpd_meco``'s sign-off, byte for byte, and the starting utilization is the block's. Synthesis at the faster clock upsized the netlist by 104 um² and put the floorplan at 52.5%, over the specification's 52% (run fast_place_01). The speed comes from repair after placement, in the order that leakage allows: sizing and threshold voltage, with SLVT logic only where a path still fails, since at SS and 100 C an SLVT NAND2 leaks about six times an LVT one. The SLVT and idle shares are checked at the first placement as well as at sign-off.

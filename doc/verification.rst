@@ -1,12 +1,12 @@
 Verification
 ============
 
-The RTL of ``dpd`` is checked at its ports by one testbench, ``tb/dpd_tb.sv``, which drives traffic, slots, captures, runs, resets and AXI accesses and compares every output sample, register read and event with the reference model ``tb/dpd_model.sv``. The model computes the arithmetic of the specification bit for bit. The sign-off command then draws mutants of the RTL to see what the testbench misses, and measures its coverage. The netlists are proved equal to the RTL, and the layouts go through the kit's DRC deck on drawn windows. The testbench is locked for release 1.3, so every weakness found below is written down here, with the test that would catch it, and no test is added before the release.
+The RTL of ``dpd`` is checked at its ports by one testbench, ``tb/dpd_tb.sv``, which drives traffic, slots, captures, runs, resets and AXI accesses and compares every output sample, register read and event with the reference model ``tb/dpd_model.sv``. The model computes the arithmetic of the specification bit for bit. The sign-off command then draws mutants of the RTL to see what the testbench misses, and measures its coverage. The netlists are proved equal to the RTL, and the layouts go through the kit's DRC deck on drawn windows. Every weakness of the testbench found below is written down here, with the test that would catch it. Since release 1.3 the testbench has taken one test, for a ``BASIS_SHIFT`` write in mid-stream, and none of the others yet.
 
 The RTL under test
 ------------------
 
-The RTL was frozen at commit 41d7789. From there on it changes only for a reason from a report, a review or a failing test, named in the commit. Since the freeze it has changed once, in commit 583b23c, for review case R12: after a short AXI reset the AXI slave waits for the core to finish the access that the reset withdrew. The derivative added one file, the wrapper ``rtl/dpd_taps3.sv`` (commit a137f1b), and changed none. Interface version 2 leaves ``rtl/``, the model and the testbench at version 1 and lives as patches in ``eco/v2/``, which ``make v2`` applies to a copy in ``build/v2/``.
+The RTL was frozen at commit 41d7789. From there on it changes only for a reason from a report, a review or a failing test, named in the commit. Since the freeze it has changed twice. In commit 583b23c, for review case R12, after a short AXI reset the AXI slave waits for the core to finish the access that the reset withdrew. In commit a3101a4, for a failing test, the imaginary half of branch conj(x|x|²) is shifted with a copy of its shift taken beside the real half, one edge earlier, so that a ``BASIS_SHIFT`` write between the two edges cannot give one sample two shifts. No other live configuration register is read twice for one sample: the step size, the capture settings and the run's set are latched, and every other branch shifts both halves at one edge. The derivative added one file, the wrapper ``rtl/dpd_taps3.sv`` (commit a137f1b), and changed none. Interface version 2 leaves ``rtl/``, the model and the testbench at version 1 and lives as patches in ``eco/v2/``, which ``make v2`` applies to a copy in ``build/v2/``.
 
 Testbench runs
 --------------
@@ -23,8 +23,8 @@ Every level runs the same twelve runs of the testbench, listed with their plusar
    * - ``test=workload +seed=1``
      - sustained traffic through three sets, the latency of a lone sample, a full-length capture and two timed runs, then idle. It prints the rate, latency and power window figures
      -
-   * - ``test=registers +seed=2``
-     - registers, responses and handshakes
+   * - ``test=registers +seed=2 +shift_write``
+     - registers, responses and handshakes, then ``shift_write``: for each branch alone at gain 1, a constant sample at full rate and a ``BASIS_SHIFT`` write that changes that branch's shift, at eight phases against the samples. Every output must be the old or the new shift's whole value
      - ``clip_count``
    * - ``test=capture +seed=3``
      - capture, snapshot windows and adaptation requests
@@ -57,7 +57,7 @@ Every level runs the same twelve runs of the testbench, listed with their plusar
      - random traffic
      -
 
-The run times, mutant counts and coverage of each level are in the table of targets and results. One gap is known besides the mutant survivors below. The check of a write whose address meets a core reset and whose data comes after it writes only ``ADAPT_CONFIG``. Late data to the other core registers and to the store window is not tried, although the same slave path serves them.
+The run times, mutant counts and coverage of each level are in the table of targets and results. Two gaps are known besides the mutant survivors below. The check of a write whose address meets a core reset and whose data comes after it writes only ``ADAPT_CONFIG``. Late data to the other core registers and to the store window is not tried, although the same slave path serves them. The testbench also drops a pending adaptation request when a run is abandoned, where the RTL keeps it pending, as the interface says. No run writes ``ADAPT_START`` during a run that is then abandoned, so no run meets the difference, and the test that would cover it needs that correction of the testbench first.
 
 Continuous integration
 ----------------------
@@ -104,7 +104,7 @@ Every draw below meets both bars. We argued each survivor by reading the RTL. No
      - outcome
    * - ``dpd`` and ``dpd_eco``
      - default
-     - sign-offs of run spares_01
+     - sign-offs of run respin_01
      - 29 of 30, 18 of 20
      - 10, 93, 94
      - argued invisible
@@ -116,7 +116,7 @@ Every draw below meets both bars. We argued each survivor by reading the RTL. No
      - 30 visible only in a free outcome, the others argued invisible
    * - ``dpd_taps3``
      - default
-     - sign-off of run spares_01
+     - sign-off of run respin_01
      - 29 of 30, 16 of 20
      - 23, 92, 94, 107, 110
      - 107 and 110 visible only in a free outcome, the others argued invisible
@@ -134,13 +134,13 @@ Every draw below meets both bars. We argued each survivor by reading the RTL. No
      - 8 visible only in a free outcome, 101 and 110 known weaknesses, 22 and 27 argued invisible
    * - ``dpd_meco``
      - default
-     - sign-off of run meco_01
+     - sign-off of run respin_01
      - 29 of 30, 18 of 20
      - 10, 93, 94
      - as ``dpd``
    * - ``dpd_taps3_meco``
      - default
-     - sign-off of run meco_02
+     - sign-off of run respin_01
      - 29 of 30, 16 of 20
      - 23, 92, 94, 107, 110
      - as ``dpd_taps3``
@@ -175,7 +175,7 @@ Survivors 10 and 93 hold the sequencer's clock gate open, one through its test e
 
 Survivor 94 holds the hold enable of tap (4, 1) at 1, so ``held_real`` loads at every edge instead of only after the real half. The combiner reads the product only while its valid flag is high, one cycle after the real-half flag of the same sample has loaded ``held_real``, and every row gets the same flags, so in that cycle both versions hold the real half of the same sample.
 
-Version 2 draws the same mutants on ``dpd_meco`` (run meco_01) and on ``dpd_fast`` (run fast_route_03), and leaves the same survivors. The mutants drawn in its new logic were caught.
+Version 2 draws the same mutants on ``dpd_meco`` and on ``dpd_fast`` (run respin_01), and leaves the same survivors. The mutants drawn in its new logic were caught.
 
 Second draw of dpd (--seed 11)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,7 +193,7 @@ Default draw of dpd_taps3
 
 Survivor 23 lets the second write-back cycle return its macro outputs as a low set word into the shadow registers, which a later set load always overwrites before any swap or run uses them. Survivor 92 inverts the strobe term of the datapath wake, which keeps the gates open as survivor 98 of the block's second draw does. Survivor 94 lets an error that reaches the array in the abandon cycle start an update, which multiplies by the delay lines that the abandon clears in the same cycle, so no accumulator changes. Survivor 107 loads a write's response into ``s_axi_rresp``, which differs only while ``s_axi_rvalid`` is low, where the interface gives ``s_axi_rresp`` no meaning. Survivor 110 is the store's change of survivor 30.
 
-Version 2 leaves the same survivors on ``dpd_taps3_meco`` (run meco_02). The mutants drawn in its new logic were caught.
+Version 2 leaves the same survivors on ``dpd_taps3_meco`` (run respin_01). The mutants drawn in its new logic were caught.
 
 Third draw of dpd_taps3 (--seed 23)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,11 +290,11 @@ Equivalence proofs
 
 Each routed base netlist is proved equal to the RTL directly by ``make equiv-route`` (and ``equiv-eco``, ``taps3-equiv-route``), which ``make signoff`` runs. It is a full proof by the equivalence tool, with ``scan_en`` held at 0, the scan outputs taken off both sides and the macros compared at their pins. The spare cells are in these netlists and do not disturb the proof. ``make equiv`` gives the same proof for the placed netlist in CI. The sign-off's ``equiv`` check proves each routed netlist equal to its synthesized one, register by register, also a full proof.
 
-The metal-only levels are proved in two full steps. ``make equiv-meco`` (and ``taps3-equiv-meco``) proves the patched RTL equal to its synthesized netlist with the equivalence tool, and the sign-off's ``equiv`` check proves that netlist equal to the routed ECO netlist, register by register (7,235 of 7,235 registers and 75 of 75 outputs for ``dpd_meco``, run meco_01). Beside it, ``make equiv-meco-direct`` (and ``taps3-equiv-meco-direct``) proves the routed ECO netlist equal to the patched RTL in one step, with the job of ``make equiv``. Its register ladder, the hint that pairs each RTL register with a flop, is the patched RTL's synthesis ladder put onto the routed netlist by ``eco/meco_ladder.py``, with each register of version 2 on the spare flop that the ECO bound to it. Both levels are EQUIVALENT, in 15 and 20 s, and the proof is NOT-EQUIVALENT on a copy with one XOR of the patch made an XNOR (``make check-meco-direct-mutant``, run meco_proof_01). Without the binding the same proof stayed INCONCLUSIVE in modes replace, reset (with a 23-minute search) and settled, because it found no relation between the registers. ``make signoff`` runs both proofs.
+The metal-only levels are proved in two full steps. ``make equiv-meco`` (and ``taps3-equiv-meco``) proves the patched RTL equal to its synthesized netlist with the equivalence tool, and the sign-off's ``equiv`` check proves that netlist equal to the routed ECO netlist, register by register (7,241 of 7,241 registers and 75 of 75 outputs for ``dpd_meco``, run respin_01). Beside it, ``make equiv-meco-direct`` (and ``taps3-equiv-meco-direct``) proves the routed ECO netlist equal to the patched RTL in one step, with the job of ``make equiv``. Its register ladder, the hint that pairs each RTL register with a flop, is the patched RTL's synthesis ladder put onto the routed netlist by ``eco/meco_ladder.py``, with each register of version 2 on the spare flop that the ECO bound to it. Both levels are EQUIVALENT in under half a minute (run respin_01), and the proof is NOT-EQUIVALENT on a copy with one XOR of the patch made an XNOR (``make check-meco-direct-mutant``, run meco_proof_01). Without the binding the same proof stayed INCONCLUSIVE in modes replace, reset (with a 23-minute search) and settled, because it found no relation between the registers. ``make signoff`` runs both proofs.
 
-The faster grade ``dpd_fast`` is proved like a base: ``make fast-equiv-route`` proves its routed netlist equal to the patched RTL of version 2, EQUIVALENT in run fast_route_03.
+The faster grade ``dpd_fast`` is proved like a base: ``make fast-equiv-route`` proves its routed netlist equal to the patched RTL of version 2, EQUIVALENT in run respin_01.
 
-The sign-off's ``rtl`` check compares the routed netlist with the RTL by proof where its proof closes and over 20,000 random cycles elsewhere, so that check alone is not a full proof. In the runs of release 1.2, 943 of 7,226 register next states rest on the random cycles for ``dpd`` and 1,355 of 8,810 for ``dpd_taps3`` (run spares_01), and 946 of 7,235 for ``dpd_meco`` (run meco_01).
+The sign-off's ``rtl`` check compares the routed netlist with the RTL by proof where its proof closes and over 20,000 random cycles elsewhere, so that check alone is not a full proof. In run respin_01, 947 of 7,231 register next states rest on the random cycles for ``dpd`` and 1,353 of 8,815 for ``dpd_taps3``, and 945 of 7,241 for ``dpd_meco``.
 
 DRC draws
 ---------
@@ -321,6 +321,10 @@ The sign-off's DRC runs the kit's deck on a fifth of the die's 10 um windows in 
      - all six of release 1.3
      - sign-offs of the release run rebuild_05
      - passed, 63 or 66 windows each
+   * - default
+     - all six of release 1.4
+     - sign-offs of run respin_01
+     - passed
    * - ``--seed 11``
      - ``dpd_meco``, ``dpd_taps3_meco``
      - ``signoff run ... --only drc --seed 11``

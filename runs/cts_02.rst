@@ -32,9 +32,11 @@ Scan enable
 The flow lifts the case analysis on ``scan_en`` so that hold repair sees the
 scan paths. Setup then read -2,135 ps before repair, from ``scan_en`` to the
 scan enables of 8,600 flops within one 904 ps cycle. That path only switches
-at the shift clock, and sign-off times it in the shift mode, so the flow now
-drops setup checks from ``scan_en`` and keeps their hold checks. Setup before
-repair was then +5.9 ps.
+at the shift clock, so the flow now drops setup checks from ``scan_en`` and
+keeps their hold checks. Setup before repair was then +5.9 ps. Sign-off did
+not time the path either: the shift constraints held ``scan_en`` at 1 by case
+analysis, which starts no path from the port, and the functional ones at 0.
+It is timed in the shift mode from run respin_01 on.
 
 Result
 ------

@@ -58,6 +58,12 @@ rebuild_04  release run of release 1.2, the     GDS           +24.9    0        
             ECO's GDS
 rebuild_05  release run of release 1.3, the     GDS           +24.9    0          +9.6   0         0     15,696
             six databases from a clean clone
+respin_01   conj(x|x|²) second half on the      GDS           +20.2    0          +8.9   0         0     15,734
+            held shift, scan_en timed in
+            shift, pins from a file; sign-off
+            pass, and the late kit ECO
+            (+21.3, +9.3) and metal-only
+            change (+21.3, +9.4) passed too
 ==========  ==================================  ============  =======  =========  =====  ========  ====  =========
 
 Each run has a record beside this file.
@@ -92,6 +98,11 @@ rebuild_04      release run, the derivative and     GDS           +34.3    0    
 rebuild_05      release run of release 1.3, both    GDS           +34.3    0     +7.6   0         0     17,656
                 databases rebuilt from a clean
                 clone
+respin_01       conj(x|x|²) second half on the      GDS           +36.7    0     +8.9   0         0     17,581
+                held shift, scan_en timed in
+                shift, pins from a file; sign-off
+                pass. The metal-only change
+                failed setup (-70.5 ps) and slew
 ==============  ==================================  ============  =======  ====  =====  ========  ====  =========
 
 Faster speed grade dpd_fast
@@ -116,6 +127,9 @@ fast_route_02  LVT first, 4.1% SLVT; 66 pins off   GDS           +21.2    0     
 fast_route_03  the block's pins, sign-off pass     GDS           +21.7    0     +6.6   0         0     15,940
 rebuild_05     release run of release 1.3, from    GDS           +21.7    0     +6.6   0         0     15,940
                a clean clone
+respin_01      conj(x|x|²) second half on the      GDS           +24.8    0     +10.0  0         0     15,876
+               held shift, scan_en timed in
+               shift, sign-off pass
 =============  ==================================  ============  =======  ====  =====  ========  ====  =========
 
 The overflow of the routed runs counts edges short of tracks; each global

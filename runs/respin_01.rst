@@ -155,8 +155,8 @@ on the way lie below the store macros, about 51 um from the straight route,
 just beyond the ECO's 50 um reach, and two more gates would add about the
 delay that the slew costs now. A probe outside the committed flow
 gave the long nets wires of twice the width on M4 and M5, and made both
-worse (setup -93.2 ps, slew 382 ps), so the resistance of the wire is not
-what limits them. The fix planned is to decode the three
+worse (setup -93.2 ps, slew 382 ps): the single spare drivers, not the
+wires' resistance, limit them. The fix planned is to decode the three
 words from ``u_regs``' own copy of the request address, beside the
 registers, so that no word crosses the die. That changes the patch of both
 levels and was left for the next run. The misses are listed in

@@ -81,7 +81,7 @@ The test command, which CI runs first through `.ci/run`:
 - Each DRC draw covers a fifth of the die ([Verification, DRC draws](doc/verification.rst#drc-draws)).
 - The derivative keeps 10% of M6 in reserve at global route, not 15% ([taps3_route_02](runs/taps3_route_02.rst)).
 - Every mutant draw meets its bars, and the survivors are argued, none proved. Five survivors of the seed 23 and seed 31 draws are known weaknesses of the testbench, still without their tests ([Verification, Mutant draws](doc/verification.rst#mutant-draws)).
-- Release 1.4 is signed off in the working copy only. Its `make signoff` from a clean checkout, about 5 h on this machine with two lanes, is still to be run ([respin_01](runs/respin_01.rst)).
+- Release 1.4's sign-offs ran in the working copy only. Its `make signoff` from a clean checkout, about 5 h on this machine with two lanes, is still to be run ([respin_01](runs/respin_01.rst)).
 - IR drop is fed at the M9 pins with ideal supplies, as the bump positions are not known ([integration notes](doc/integration.rst)).
 - The own checks simulate with their own flop and clock-gate models, judge utilization with plain-twin flops and read the idle share slightly high ([own checks](runs/checks.rst)).
 - The timing models' derates were shown to work in the open timer only ([integration notes](doc/integration.rst)).

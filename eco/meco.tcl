@@ -47,8 +47,18 @@ namespace eval patch {
     variable taps
     lappend taps [list $net $register]
   }
+  proc midway {name} {
+    variable midway
+    dict set midway $name 1
+  }
+  proc beside {name other} {
+    variable beside
+    dict set beside $name $other
+  }
   variable hints {}
   variable taps {}
+  variable midway {}
+  variable beside {}
 }
 namespace eval patch [list source $::env(MECO_PATCH)]
 set gates $patch::gates
@@ -372,10 +382,12 @@ set pins {
   nand2 {A B} nor2 {A B} xor2 {A B} xnor2 {A B} aoi22 {A1 A2 B1 B2} oai22 {A1 A2 B1 B2}
   inv {A} buf {A} flop {D}
 }
+# A dash takes the patch cell's next input, 0 and 1 are ties.
 set stand_ins {
-  nor2 {aoi22 {0 1 1 1}}
-  nand2 {oai22 {0 0 1 0}}
-  inv {nand2 {0 1} nor2 {0 0}}
+  nor2 {aoi22 {- 1 - 1}}
+  nand2 {oai22 {- 0 - 0}}
+  inv {nand2 {- 1} nor2 {- 0}}
+  buf {xor2 {- 0} xnor2 {- 1}}
 }
 
 # Binding
@@ -399,83 +411,154 @@ proc ties {gate} {
   return $count
 }
 
+# A repeater is bound last, once its ends have their final places, and takes
+# the spare that makes the longer of its two wires shortest, wherever that
+# is, of its own kind or a stand-in. Its wires are measured along x and y, as
+# routed, and a cell beside it counts as part of it.
+proc end_places {name kind out inputs} {
+  set net [lindex $inputs 0]
+  if {[dict exists $::anchor $net]} {
+    set driver [dict get $::anchor $net]
+  } else {
+    set driver [dict get $::place [lindex [lsearch -inline -index 2 $::gates $net] 0]]
+  }
+  set loads {}
+  if {[dict exists $::anchor $out]} {
+    lappend loads [dict get $::anchor $out]
+  }
+  foreach other [dict get $::users $out] {
+    if {$other eq $name} continue
+    if {[dict exists $patch::beside $other] && [dict get $patch::beside $other] eq $name} {
+      set other_gate [lsearch -inline -index 0 $::gates $other]
+      lappend loads {*}[lindex [end_places $other {*}[lrange $other_gate 1 end]] 1]
+    } else {
+      lappend loads [dict get $::place $other]
+    }
+  }
+  list $driver $loads
+}
+
+proc longer_wire {ends x y} {
+  lassign $ends driver loads
+  lassign $driver dx dy
+  set longest [expr {abs($x - $dx) + abs($y - $dy)}]
+  foreach load $loads {
+    lassign $load lx ly
+    set longest [expr {max($longest, abs($x - $lx) + abs($y - $ly))}]
+  }
+  return $longest
+}
+
 set binding [dict create]
 set refused {}
-set waiting $gates
-while {[llength $waiting] > 0} {
-  set gate [lindex [lsort -integer -decreasing -stride 2 -index 0 [concat {*}[lmap gate $waiting {list [ties $gate] $gate}]]] 1]
-  set waiting [lsearch -all -inline -not -exact $waiting $gate]
-  lassign $gate name kind out inputs
-  lassign [dict get $place $name] x y
+proc bind_cells {waiting} {
+  global gates place bound binding free refused stand_ins users reach dbu
+  while {[llength $waiting] > 0} {
+    set gate [lindex [lsort -integer -decreasing -stride 2 -index 0 [concat {*}[lmap gate $waiting {list [ties $gate] $gate}]]] 1]
+    set waiting [lsearch -all -inline -not -exact $waiting $gate]
+    lassign $gate name kind out inputs
+    lassign [dict get $place $name] x y
 
-  # A flop and the gate at its input sit together, in one group if they can
-  set partner ""
-  if {$kind eq "flop"} {
-    set partner [lsearch -inline -index 2 $gates [lindex $inputs 0]]
-  } elseif {[llength [dict get $users $out]] == 2} {
-    foreach other [dict get $users $out] {
-      set candidate_gate [lsearch -inline -index 0 $gates $other]
-      if {$other ne $name && [lindex $candidate_gate 1] eq "flop"} {
-        set partner $candidate_gate
-      }
-    }
-  }
-  if {$partner ne "" && [dict exists $bound [lindex $partner 0]]} {
-    lassign [dict get $place [lindex $partner 0]] x y
-  }
-  set choices [list $kind [lrange $inputs 0 end]]
-  if {[dict exists $stand_ins $kind]} {
-    foreach {other ties} [dict get $stand_ins $kind] {
-      set mapped {}
-      set next 0
-      foreach tie $ties {
-        if {$tie eq "0" || $tie eq "1"} {
-          lappend mapped $tie
-        } else {
-          lappend mapped [lindex $inputs $next]
-          incr next
+    # A flop and the gate at its input sit together, in one group if they can,
+    # unless that gate is a repeater
+    set partner ""
+    if {[dict exists $patch::midway $name] || [dict exists $patch::beside $name]} {
+    } elseif {$kind eq "flop"} {
+      set partner [lsearch -inline -index 2 $gates [lindex $inputs 0]]
+    } elseif {[llength [dict get $users $out]] == 2} {
+      foreach other [dict get $users $out] {
+        set candidate_gate [lsearch -inline -index 0 $gates $other]
+        if {$other ne $name && [lindex $candidate_gate 1] eq "flop"} {
+          set partner $candidate_gate
         }
       }
-      lappend choices $other $mapped
     }
-  }
-  set best ""
-  foreach {candidate mapped} $choices {
-    if {![dict exists $free $candidate]} continue
-    foreach inst [dict get $free $candidate] {
-      lassign [centre $inst] sx sy
-      set distance [expr {hypot($sx - $x, $sy - $y)}]
-      if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 2])} {
-        set best [list $inst $candidate $distance $mapped]
+    if {$partner ne "" && [dict exists $patch::midway [lindex $partner 0]]} {
+      set partner ""
+    }
+    if {$partner ne "" && [dict exists $bound [lindex $partner 0]]} {
+      lassign [dict get $place [lindex $partner 0]] x y
+    }
+    if {[dict exists $patch::beside $name]} {
+      lassign [dict get $place [dict get $patch::beside $name]] x y
+    }
+    set choices [list $kind [lrange $inputs 0 end]]
+    if {[dict exists $stand_ins $kind]} {
+      foreach {other ties} [dict get $stand_ins $kind] {
+        set mapped {}
+        set next 0
+        foreach tie $ties {
+          if {$tie eq "0" || $tie eq "1"} {
+            lappend mapped $tie
+          } else {
+            lappend mapped [lindex $inputs $next]
+            incr next
+          }
+        }
+        lappend choices $other $mapped
       }
     }
-    if {$best ne ""} break
+    set best ""
+    set repeater [dict exists $patch::midway $name]
+    if {$repeater} {
+      set ends [end_places $name $kind $out $inputs]
+    }
+    foreach {candidate mapped} $choices {
+      if {![dict exists $free $candidate]} continue
+      foreach inst [dict get $free $candidate] {
+        lassign [centre $inst] sx sy
+        set distance [expr {hypot($sx - $x, $sy - $y)}]
+        if {$repeater} {
+          set cost [longer_wire $ends $sx $sy]
+          if {$best eq "" || $cost < [lindex $best 4]} {
+            set best [list $inst $candidate $distance $mapped $cost]
+          }
+        } elseif {$distance <= $reach && ($best eq "" || $distance < [lindex $best 2])} {
+          set best [list $inst $candidate $distance $mapped]
+        }
+      }
+      if {$best ne "" && !$repeater} break
+    }
+    if {$repeater && $best ne ""} {
+      puts [format "Repeater %s: its longer wire %.1f um" $name [expr {[lindex $best 4] / $dbu}]]
+    }
+    if {$best eq ""} {
+      lappend refused [format "%s (%s) at (%.1f, %.1f) um" $name $kind [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      continue
+    }
+    lassign $best inst candidate distance mapped
+    dict set binding $name [list $inst $candidate $mapped $distance]
+    dict set free $candidate [lsearch -all -inline -not -exact [dict get $free $candidate] $inst]
+    dict set place $name [centre $inst]
+    dict set bound $name 1
+    relax 4
   }
-  if {$best eq ""} {
-    lappend refused [format "%s (%s) at (%.1f, %.1f) um" $name $kind [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    continue
-  }
-  lassign $best inst candidate distance mapped
-  dict set binding $name [list $inst $candidate $mapped $distance]
-  dict set free $candidate [lsearch -all -inline -not -exact [dict get $free $candidate] $inst]
-  dict set place $name [centre $inst]
-  dict set bound $name 1
-  relax 4
 }
-if {[llength $refused] > 0} {
-  puts "Patch refused: no free spare within $::env(MECO_REACH_UM) um for [llength $refused] cells:"
-  foreach line $refused {
-    puts "  $line"
+
+proc check_refused {} {
+  if {[llength $::refused] > 0} {
+    puts "Patch refused: no free spare within $::env(MECO_REACH_UM) um for [llength $::refused] cells:"
+    foreach line $::refused {
+      puts "  $line"
+    }
+    error "the patch needs spare types that have none left within reach"
   }
-  error "the patch needs spare types that have none left within reach"
 }
+
+proc placed_later {gate} {
+  expr {[dict exists $patch::midway [lindex $gate 0]] || [dict exists $patch::beside [lindex $gate 0]]}
+}
+
+bind_cells [lmap gate $gates {expr {[placed_later $gate] ? [continue] : $gate}}]
+check_refused
 
 # Improvement
 # The greedy binding leaves some long wires behind it. Each cell in turn moves
 # to a free spare of its kind, or else swaps places with a cell of its kind,
 # where the wires on its nets get shorter, as long as both stay within reach
-# of their places. A wire driven by a spare gate counts twice, one driven by a register
-# or a spare flop once.
+# of their places. A wire driven by a spare gate counts twice, one driven by a
+# register, a spare flop or a spare buffer once, since buffers are there to
+# drive the long wires.
 set net_cells [dict create]
 foreach gate $gates {
   lassign $gate name kind out inputs
@@ -504,7 +587,7 @@ proc net_length {net moved x y} {
       lappend ys $cy
     }
   }
-  set weight [expr {[dict exists $::driver_kind $net] && [dict get $::driver_kind $net] ne "flop" ? 2 : 1}]
+  set weight [expr {[dict exists $::driver_kind $net] && [dict get $::driver_kind $net] ni {flop buf} ? 2 : 1}]
   expr {$weight * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
 }
 
@@ -532,6 +615,7 @@ set improved 0
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach gate $gates {
     lassign $gate name kind out inputs
+    if {[placed_later $gate]} continue
     lassign [dict get $binding $name] inst candidate mapped distance
     lassign [dict get $place $name] x y
     lassign [dict get $home $name] hx hy
@@ -557,7 +641,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     # A swap with a cell bound to a spare of the same kind nearby
     foreach other_gate $gates {
       set other_name [lindex $other_gate 0]
-      if {$other_name eq $name} continue
+      if {$other_name eq $name || [placed_later $other_gate]} continue
       lassign [dict get $binding $other_name] other_inst other_candidate other_mapped
       if {$other_candidate ne $candidate} continue
       lassign [dict get $place $other_name] ox oy
@@ -580,6 +664,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 puts "Cells moved to shorten their wires: $improved"
+
+# Repeaters between their ends' final places, and then the cells beside them
+bind_cells [lmap gate $gates {expr {[dict exists $patch::midway [lindex $gate 0]] ? $gate : [continue]}}]
+bind_cells [lmap gate $gates {expr {[dict exists $patch::beside [lindex $gate 0]] ? $gate : [continue]}}]
+check_refused
 
 # Wiring of the netlist
 set changed [dict create]

@@ -5,6 +5,9 @@
 # gate KIND OUT IN ...       inputs in the cell's pin order, 0 and 1 for ties
 # flop NAME D QN             a spare scan flop; QN is its output net
 # near CELL REGISTER         the cell takes a spare beside the register
+# midway CELL                a repeater: it takes the spare that splits its
+#                            way most evenly
+# beside CELL OTHER          the cell takes a spare beside another of the patch
 # tap NET REGISTER           the net is taken from its copy nearest the register
 #
 # Every kept register drives its net from QN, so the names ending in n are
@@ -60,7 +63,9 @@ flop late_clipped late_clipped_d late_clipped_n
 # Registers: the words ID, a read of CLIP_COUNT and a CONTROL write with
 # CLIP_CLEAR, decoded from the request into spare flops at every edge. The
 # decode sits in the AXI corner, where the request leaves its registers early
-# in the cycle, and a buffer at each flop drives the long way to the registers.
+# in the cycle. Each word flop is placed to split the way to the registers
+# between the decode's cycle and the response's, since no spare lies beside
+# the store macros, and a buffer at the flop drives the rest of the way.
 foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13} {
   net request_address_n$bit u_axi.address\[$bit\] QN
   tap request_address_n$bit u_axi.address\[$bit\]
@@ -95,15 +100,13 @@ gate nand2 clear_high_n address_clear3 clear_bits
 gate nor2 id_word_d address_low_n id_high_n
 gate nor2 clip_word_d address_low_n clip_high_n
 gate nor2 clear_word_d address_low_n clear_high_n
-flop id_word id_word_d id_word_n
-flop clip_word clip_word_d clip_word_n
-flop clear_word clear_word_d clear_word_n
-near id_word u_axi.address\[0\]
-near clip_word u_axi.address\[0\]
-near clear_word u_axi.address\[0\]
 foreach word {id clip clear} {
+  gate buf ${word}_word_west ${word}_word_d
+  near ${word}_word_west u_axi.address\[0\]
+  flop ${word}_word ${word}_word_west ${word}_word_n
+  midway ${word}_word
   gate buf ${word}_word_far_n ${word}_word_n
-  near ${word}_word_far_n u_axi.address\[0\]
+  beside ${word}_word_far_n ${word}_word
 }
 
 # Registers: the executing cycle of an access, out of reset. Each word is
@@ -139,11 +142,14 @@ gate nand2 clip_taken_n_high executing_clip clip_running
 gate nand2 clip_taken_n executing_clip clip_running
 
 # Registers: CONTROL.CLIP_CLEAR, unless the write is refused, into a spare
-# flop that clears the count at the next edge
+# flop that clears the count at the next edge. The run state crosses from the
+# sequencer to the refusal gate through a repeater.
 gate nand2 run_low_n run_state_n0 run_state_n1
 gate inv run_state2 run_state_n2
 gate nor2 run_idle run_low_n run_state2
-gate nor2 refused write_data_n0 run_idle
+gate buf run_idle_far run_idle
+midway run_idle_far
+gate nor2 refused write_data_n0 run_idle_far
 gate nand2 clear_request_n executing_clear clear_running
 gate nor2 clip_clear_d clear_request_n refused
 flop clip_clear clip_clear_d clip_clear_n

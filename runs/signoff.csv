@@ -111,11 +111,11 @@ dpd_taps3_meco,core_area_um2,30786
 dpd_taps3_meco,die_area_um2,32336.4
 dpd_taps3_meco,excepted_endpoints,8
 dpd_taps3_meco,exceptions,5
-dpd_taps3_meco,hold_slack_ns,0.008911
+dpd_taps3_meco,hold_slack_ns,0.008906
 dpd_taps3_meco,max_delays_ns,0.904
 dpd_taps3_meco,period_ns,0.904224
 dpd_taps3_meco,power_mw,73.7018
-dpd_taps3_meco,setup_slack_ns,-0.070536
+dpd_taps3_meco,setup_slack_ns,0.036686
 dpd_taps3_meco,synth_cells,53216
 dpd_taps3_meco,timed_endpoints,46587
 dpd_taps3_meco,wire_length_um,571482

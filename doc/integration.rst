@@ -307,7 +307,7 @@ The chip grid feeding a ``dpd_taps3`` may therefore drop at most 1.41% of the su
 Interface version 2
 -------------------
 
-Both products take interface version 2 as a metal-only change: ``dpd_meco`` on the block after its late kit ECO, and ``dpd_taps3_meco`` on the derivative. For the chip nothing changes but the metal above the base. The ports, pins, pin order, outline, clocks, resets, modes, power pins and scan chains are those of the bases, the base cells and fill are the same cells in the same places, and only the masks of M1 to M5 and V1 to V4 differ for ``dpd_meco``, and those and V5 and M6 for ``dpd_taps3_meco``, where one tapped net runs on M6 in the base (run respin_01, checked by the sign-off's ``frozen`` check against each base). A chip built on a release 1.4 base takes version 2 with those nine or eleven masks.
+Both products take interface version 2 as a metal-only change: ``dpd_meco`` on the block after its late kit ECO, and ``dpd_taps3_meco`` on the derivative. For the chip nothing changes but the metal above the base. The ports, pins, pin order, outline, clocks, resets, modes, power pins and scan chains are those of the bases, the base cells and fill are the same cells in the same places, and only the masks of M1 to M5 and V1 to V4 differ for ``dpd_meco``, and those and V5 and M6 for ``dpd_taps3_meco``, where one tapped net runs on M6 in the base (run meco_03, checked by the sign-off's ``frozen`` check against each base). A chip built on a release 1.4 base takes version 2 with those nine or eleven masks.
 
 For software, version 2 adds ``CLIP_COUNT`` at 0x0020, the number of output samples that left clipped, held at 255, and ``CONTROL.CLIP_CLEAR`` (bit 2), which clears it. ``ID`` reads version 0x02 in bits 15:8. Every other register and every access time is as in version 1. :doc:`interface` gives the register, when a sample is counted and what a clear or a reset does to the count. A driver tells the versions apart by the ID's version field.
 
@@ -318,14 +318,14 @@ The views are written by ``make views-meco`` into ``build/views/dpd_meco`` and b
    :widths: 34 33 33
 
    * - figure
-     - ``dpd_meco`` (respin_01)
-     - ``dpd_taps3_meco`` (respin_01)
+     - ``dpd_meco`` (meco_03)
+     - ``dpd_taps3_meco`` (meco_03)
    * - setup, func SS, TT, FF
-     - +21.3, +178.4, +229.3 ps
-     - -70.5, +178.5, +226.7 ps, not signed off
+     - +21.3, +178.2, +229.3 ps
+     - +36.7, +178.5, +226.9 ps
    * - hold, SS, TT, FF
-     - +24.9, +16.1, +9.4 ps
-     - +30.0, +16.3, +8.9 ps
+     - +25.0, +16.1, +9.4 ps
+     - +29.9, +16.3, +8.9 ps
    * - static IR drop, VDD and VSS
      - 0.94% (6.55 mV) and 0.79% (5.55 mV) at 67.9 mW
      - 1.09% (7.64 mV) and 1.08% (7.53 mV) at 73.7 mW
@@ -342,7 +342,7 @@ The views are written by ``make views-meco`` into ``build/views/dpd_meco`` and b
      - 206.5, 208.1, 209.1 ps; 146.7, 150.3, 151.4 ps; 112.0, 117.8, 119.1 ps
      - 215.4, 217.9, 218.9 ps; 153.5, 155.5, 156.4 ps; 118.4, 120.3, 121.1 ps
 
-The clock trees are the bases' and unchanged, so these insertion delays are those of ``dpd_eco`` and ``dpd_taps3`` up to the extraction. ``dpd_taps3_meco`` misses setup at SS by 70.5 ps on three bits of the ``CLIP_COUNT`` read, and two of its spare inputs exceed the slew limit, so it is not signed off in this release (see the README). A slot that may take either product keeps to the smaller share of the drop, as for the bases.
+The clock trees are the bases' and unchanged, so these insertion delays are those of ``dpd_eco`` and ``dpd_taps3`` up to the extraction. A slot that may take either product keeps to the smaller share of the drop, as for the bases.
 
 Faster speed grade dpd_fast (release 1.3)
 -----------------------------------------

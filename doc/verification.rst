@@ -134,13 +134,13 @@ Every draw below meets both bars. We argued each survivor by reading the RTL. No
      - 8 visible only in a free outcome, 101 and 110 known weaknesses, 22 and 27 argued invisible
    * - ``dpd_meco``
      - default
-     - sign-off of run respin_01
+     - sign-off of run meco_03
      - 29 of 30, 18 of 20
      - 10, 93, 94
      - as ``dpd``
    * - ``dpd_taps3_meco``
      - default
-     - sign-off of run respin_01
+     - sign-off of run meco_03
      - 29 of 30, 16 of 20
      - 23, 92, 94, 107, 110
      - as ``dpd_taps3``

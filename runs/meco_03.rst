@@ -9,9 +9,10 @@ The bases are those of respin_01, built again on a new machine from an empty
 build folder: ``dpd``'s routed DEF is byte for byte that of respin_01 (sha256
 cc1d78d6...), the late kit ECO's too (0fa464d0...), and ``dpd_taps3``'s is
 20ade9f9.... ``make meco`` and ``make taps3-meco`` ran at commit e53c0e2,
-each followed by ``signoff run --only slack,electrical``. The whole
-sign-offs, proofs, checks and views of both levels are those of the release
-run rebuild_06.
+each followed by ``signoff run --only slack,electrical``. The machine was
+then replaced, and every database of the run was built again on the next one
+at commit 3c3fa1b, which changes no source, and signed off whole there, one
+level at a time.
 
 Cause
 -----
@@ -124,6 +125,49 @@ The direct equivalence proof of the derivative's routed netlist against the
 patched RTL (``make taps3-equiv-meco-direct``) gave EQUIVALENT with the new
 binding.
 
+Sign-off
+--------
+
+On the rebuilt databases, ``signoff run`` of each metal-only level, alone at
+eight threads with ``--record``, then its own checks, bounds, path reports,
+both proofs and views (``make checks-meco paths-meco equiv-meco
+equiv-meco-direct views-meco`` and the same with ``taps3-``):
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd_taps3_meco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dpd_meco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   ECO BOUNDS PASS, BENCH PASS, CHECKS PASS             (both levels)
+   Verdict: EQUIVALENT (exit 0)                          (equiv-meco, equiv-meco-direct, both levels)
+   VIEWS PASS: 14 views                                  (both levels)
+
+=========================  =========================  =========================
+Figure                     ``dpd_meco``               ``dpd_taps3_meco``
+=========================  =========================  =========================
+setup, func SS, TT, FF     +21.3, +178.2, +229.3 ps   +36.7, +178.5, +226.9 ps
+setup, shift SS            +716.6 ps                  +654.7 ps
+hold, func SS, TT, FF      +25.0, +16.1, +9.4 ps      +29.9, +16.3, +8.9 ps
+static IR drop, VDD, VSS   0.94%, 0.79% at 67.9 mW    1.09%, 1.08% at 73.7 mW
+mutants, all and control   29 of 30, 18 of 20         29 of 30, 16 of 20
+survivors                  10, 93, 94                 23, 92, 94, 107, 110
+=========================  =========================  =========================
+
+The survivors are those of respin_01 on the same levels. ``runs/signoff_meco_03.txt``
+holds the sign-offs' excerpts, written by ``scripts/signoff_quote.py``. The
+record check was not applicable, since each run wrote its figures into
+``runs/signoff.csv``: against the figures there before (respin_01's for
+``dpd_meco``, this run's slack check for ``dpd_taps3_meco``), only the power
+(67.869 to 67.8694 mW and 73.7018 to 73.7033 mW), the wire length and the
+FF hold figure of ``dpd_meco`` (9.392 to 9.41 ps, now from the whole run)
+moved.
+
+The bases ``dpd``, ``dpd_eco`` and ``dpd_taps3`` were not signed off again:
+their routed DEFs are byte for byte those that respin_01 signed off, and
+nothing that builds them changed. A ``make signoff`` from a clean checkout
+was started twice for this release and did not finish: the first ended
+when its machine was replaced, and the second was stopped during the
+derivative's clock tree, to leave the machine to these sign-offs.
+
 Reproduction
 ------------
 
@@ -132,3 +176,7 @@ ECO of respin_01's commit gave the same ``dpd_meco`` DEF both times (sha256
 7b364db0...), where respin_01 records b67e9dec... for that level. The cause
 of the difference was not looked into, and that level is built again here
 in any case.
+
+On the second machine every routed DEF came out as on the first: ``dpd``
+cc1d78d6..., ``dpd_eco`` 0fa464d0..., ``dpd_taps3`` 20ade9f9...,
+``dpd_meco`` 92c5e890... and ``dpd_taps3_meco`` 9d7d312d... (sha256).

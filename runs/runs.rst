@@ -66,8 +66,8 @@ respin_01   conj(x|x|²) second half on the      GDS           +20.2    0       
             change (+21.3, +9.4) passed too
 meco_03     version 2 word flops split the      GDS           +21.3    0          +9.4   n/a       0     15,734
             way across the die, run state
-            through a repeater; slack and
-            electrical pass
+            through a repeater; sign-off
+            pass (dpd_meco)
 ==========  ==================================  ============  =======  =========  =====  ========  ====  =========
 
 Each run has a record beside this file.
@@ -109,9 +109,8 @@ respin_01       conj(x|x|²) second half on the      GDS           +36.7    0   
                 failed setup (-70.5 ps) and slew
 meco_03         version 2 word flops split the      GDS           +36.7    0     +8.9   n/a       0     17,581
                 way across the die, run state
-                through a repeater; the
-                metal-only change passes slack
-                and electrical
+                through a repeater; sign-off
+                pass (dpd_taps3_meco)
 ==============  ==================================  ============  =======  ====  =====  ========  ====  =========
 
 Faster speed grade dpd_fast

@@ -71,14 +71,14 @@ dpd_meco,core_area_um2,27820.7
 dpd_meco,die_area_um2,29261.4
 dpd_meco,excepted_endpoints,8
 dpd_meco,exceptions,5
-dpd_meco,hold_slack_ns,0.009392
+dpd_meco,hold_slack_ns,0.00941
 dpd_meco,max_delays_ns,0.904
 dpd_meco,period_ns,0.904224
-dpd_meco,power_mw,67.869
+dpd_meco,power_mw,67.8694
 dpd_meco,setup_slack_ns,0.021347
 dpd_meco,synth_cells,41985
 dpd_meco,timed_endpoints,38653
-dpd_meco,wire_length_um,450440
+dpd_meco,wire_length_um,450425
 dpd_taps3,bench_adapt_cycles_per_sample,4
 dpd_taps3,bench_full_load_end_ns,4828.3
 dpd_taps3,bench_full_load_start_ns,2680.4
@@ -114,8 +114,8 @@ dpd_taps3_meco,exceptions,5
 dpd_taps3_meco,hold_slack_ns,0.008906
 dpd_taps3_meco,max_delays_ns,0.904
 dpd_taps3_meco,period_ns,0.904224
-dpd_taps3_meco,power_mw,73.7018
+dpd_taps3_meco,power_mw,73.7033
 dpd_taps3_meco,setup_slack_ns,0.036686
 dpd_taps3_meco,synth_cells,53216
 dpd_taps3_meco,timed_endpoints,46587
-dpd_taps3_meco,wire_length_um,571482
+dpd_taps3_meco,wire_length_um,571860

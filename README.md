@@ -4,20 +4,20 @@
 
 ![dpd cells by unit](runs/respin_01_units.png)
 
-Run respin_01's routed block without wiring (`make unit-image`), units in colour, spares in white, SRAM macros in grey. The same run's pictures of [`dpd_meco`](runs/respin_01_meco_spares.png) and [`dpd_taps3_meco`](runs/respin_01_taps3_meco_spares.png) show the spares that version 2 took.
+Run respin_01's routed block without wiring (`make unit-image`), units in colour, spares in white, SRAM macros in grey. Run meco_03's pictures of [`dpd_meco`](runs/meco_03_meco_spares.png) and [`dpd_taps3_meco`](runs/meco_03_taps3_meco_spares.png) show the spares that version 2 took.
 
 ## Targets and results
 
-Figures are from the sign-offs and own checks of run [respin_01](runs/respin_01.rst), at commit e67eb93, at SS (0.63 V, 100 C) with 5% OCV unless stated. Counts of passed checks include the lock check. `dpd_taps3_meco` is not signed off: it misses setup by 70.5 ps on three bits of the `CLIP_COUNT` read and the slew limit at two spare inputs, as `signoff/pending` lists.
+Figures are at SS (0.63 V, 100 C) with 5% OCV unless stated. Those of `dpd`, `dpd_eco`, `dpd_taps3` and `dpd_fast` are from the sign-offs and own checks of run [respin_01](runs/respin_01.rst), at commit e67eb93; those of the two metal-only levels from run [meco_03](runs/meco_03.rst), at commit 3c3fa1b, on bases whose routed DEFs are byte for byte respin_01's. Counts of passed checks include the lock check.
 
 | target | specification | `dpd` | `dpd_eco` | `dpd_meco` | `dpd_taps3` | `dpd_taps3_meco` | `dpd_fast` | from |
 |---|---|---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | PASS, 29 passed | PASS, 28 passed | FAIL, 27 passed; setup and slew open | PASS, 29 passed | signoff, `--record` |
-| setup, func SS, TT, FF | zero or more at 904.224 ps (1,105.92 MHz), 813.802 ps (1,228.80 MHz) for `dpd_fast` | +20.2, +182.0, +231.2 ps | +21.3, +178.4, +229.3 ps | +21.3, +178.4, +229.3 ps | +36.7, +178.6, +226.9 ps | -70.5, +178.5, +226.7 ps (open) | +24.8, +119.7, +161.1 ps at 813.802 ps | signoff, slack |
-| setup, shift SS | zero or more at 5 ns | +724.7 ps | +717.9 ps | +717.9 ps | +654.8 ps | +654.8 ps | +691.4 ps | signoff, slack |
-| hold, SS, TT, FF | zero or more, 8 ps uncertainty | +24.3, +15.5, +8.9 ps | +24.8, +16.0, +9.3 ps | +24.9, +16.1, +9.4 ps | +29.6, +16.3, +8.9 ps | +30.0, +16.3, +8.9 ps | +30.7, +17.6, +10.0 ps | signoff, slack |
+| sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | PASS, 29 passed | PASS, 28 passed | PASS, 29 passed | PASS, 29 passed | signoff, `--record` |
+| setup, func SS, TT, FF | zero or more at 904.224 ps (1,105.92 MHz), 813.802 ps (1,228.80 MHz) for `dpd_fast` | +20.2, +182.0, +231.2 ps | +21.3, +178.4, +229.3 ps | +21.3, +178.2, +229.3 ps | +36.7, +178.6, +226.9 ps | +36.7, +178.5, +226.9 ps | +24.8, +119.7, +161.1 ps at 813.802 ps | signoff, slack |
+| setup, shift SS | zero or more at 5 ns | +724.7 ps | +717.9 ps | +716.6 ps | +654.8 ps | +654.7 ps | +691.4 ps | signoff, slack |
+| hold, SS, TT, FF | zero or more, 8 ps uncertainty | +24.3, +15.5, +8.9 ps | +24.8, +16.0, +9.3 ps | +25.0, +16.1, +9.4 ps | +29.6, +16.3, +8.9 ps | +29.9, +16.3, +8.9 ps | +30.7, +17.6, +10.0 ps | signoff, slack |
 | late kit | no banned cell; an ECO changes at most 10% of instances | installed kit | 1 cell resized (0.00%), none banned | none banned | late kit from synthesis on, none banned | none banned | late kit from synthesis on, none banned | check-eco, check-banned |
-| metal-only change | base cells, pins, outline, clock tree held; aim: only M1 to M5 and V1 to V4 |  |  | 0 cells added, removed, resized or moved; 257 nets rerouted; masks M1 to M5, V1 to V4 |  | 0 cells added, removed, resized or moved; 253 nets rerouted; masks M1 to M6, V1 to V5 |  | signoff, frozen; `eco/mask_diff.py` |
+| metal-only change | base cells, pins, outline, clock tree held; aim: only M1 to M5 and V1 to V4 |  |  | 0 cells added, removed, resized or moved; 257 nets changed; masks M1 to M5, V1 to V4 |  | 0 cells added, removed, resized or moved; 262 nets changed; masks M1 to M6, V1 to V5 |  | signoff, frozen; `eco/mask_diff.py` |
 | forward rate, latency, adaptation | 2 cycles per sample, at most 24 cycles, 4 cycles per sample | 2.000, 20, 4.000 | 2.000, 20, 4.000 | 2.000, 20, 4.000 | 2.000, 20, 4.000 | 2.000, 20, 4.000 | 2.000, 20, 4.000 | bench, `test=workload` |
 | testbench | all runs within 40 s; mutants 26 of 30 and 14 of 20; 90% of lines and branches | 0.99 s; 29/30, 18/20; 99.41%, 99.32% | 1.30 s; as `dpd` | 1.61 s; 29/30, 18/20; 99.43%, 99.34% | 1.28 s; 29/30, 16/20; 99.41%, 99.32% | 1.75 s; 29/30, 16/20; 99.43%, 99.34% | 1.62 s; 29/30, 18/20; 99.43%, 99.34% | signoff, bench, mutants, coverage |
 | outline | 1.5:1, 52% starting utilization; die at most 29,300 um² (`dpd`) and 32,800 um² (`dpd_taps3`) | 208.502 x 140.341 um (29,261 um²), 52.2% | same | same | 219.240 x 147.493 um (32,336 um²), 52.1% | same | `dpd`'s outline, 52.2%; ports, pins, pin order held to `dpd`'s | signoff, goals; check-utilization |
@@ -28,13 +28,13 @@ Figures are from the sign-offs and own checks of run [respin_01](runs/respin_01.
 | idle power | at most 15% of full load | 9.0% | 9.0% | 9.0% | 7.5% | 7.5% | 8.7% | check-idle-power |
 | scan | 16 chains at 200 MHz, every chain shifts | 7,277 flops, chains of 472 to 486 and 122 | same | same, spares taken stay in their chains | 8,875 flops, chains of 579 to 588 and 122 | same | 7,291 flops, chains of 471 to 486 and 122 | check-scan |
 | size | about 50,000 instances (`dpd`); at most 125,000 at synthesis (`dpd_taps3`) | 41,985 synthesized, 48,092 placed | same | 41,985 synthesized (version 2), 48,092 placed | 52,948 synthesized, 61,437 placed | 53,216 synthesized (version 2), 61,437 placed | 41,985 synthesized (version 2), 48,828 placed | signoff, size and placement |
-| spare pool | about 2% of the cells, version 2 drawn within reach with at least half left | 52 groups, 988 spares | same | 180 taken (18%), 808 left | 66 groups, 1,254 spares | 178 taken (14%), 1,076 left | 52 groups, 988 spares | `eco/meco.tcl` |
+| spare pool | about 2% of the cells, version 2 drawn within reach with at least half left | 52 groups, 988 spares | same | 183 taken (19%), 805 left | 66 groups, 1,254 spares | 182 taken (15%), 1,072 left | 52 groups, 988 spares | `eco/meco.tcl` |
 
 SRAM figures rest on the macros' typical-only views, so they are estimates. The derivative's repairs aim 15 ps above its target of zero, and `dpd_eco` keeps its own goal of 20 ps at SS.
 
 ## Release 1.4
 
-Release 1.4 holds the same six databases, each built again from synthesis after two changes. A `BASIS_SHIFT` write while samples flowed could give branch conj(x|x|²) the old shift in I and the new one in Q. That branch's second half now takes the shift that its first half took, and the testbench tries such a write at eight phases for every branch. `scan_en` was timed in no mode, because both modes held it by case analysis. The shift constraints now time it as an input, and the shift models carry its arcs. Every database keeps the pins of release 1.2, and the metal-only ECO keeps the wiring of nets that only gain pins and routes its long nets on M4 and M5. Run [respin_01](runs/respin_01.rst) built all six in the working copy at commit e67eb93, from an empty build folder, with the figures above. Five passed their sign-off, checks, proofs and views. `dpd_taps3_meco` passed all but its sign-off's setup and slew checks, so it is not signed off. A `make signoff` from a clean checkout has not been run for this release yet.
+Release 1.4 holds the same six databases, each built again from synthesis after two changes. A `BASIS_SHIFT` write while samples flowed could give branch conj(x|x|²) the old shift in I and the new one in Q. That branch's second half now takes the shift that its first half took, and the testbench tries such a write at eight phases for every branch. `scan_en` was timed in no mode, because both modes held it by case analysis. The shift constraints now time it as an input, and the shift models carry its arcs. Every database keeps the pins of release 1.2, and the metal-only ECO keeps the wiring of nets that only gain pins and routes its long nets on M4 and M5. Run [respin_01](runs/respin_01.rst) built all six in the working copy at commit e67eb93, from an empty build folder, and signed off `dpd`, `dpd_eco`, `dpd_taps3` and `dpd_fast` with their checks, proofs and views. Run [meco_03](runs/meco_03.rst) places each version 2 word flop where it splits its way across the die and takes the run state through a repeater, and signed off both metal-only levels on the same bases. All six levels are signed off. A `make signoff` from a clean checkout has not been completed for this release.
 
 | database | what it is |
 |---|---|
@@ -73,7 +73,6 @@ The test command, which CI runs first through `.ci/run`:
 
 ## Open items
 
-- `dpd_taps3_meco` is not signed off. On the release 1.4 derivative base its metal-only change misses setup at SS by 70.5 ps and the slew limit at two spare inputs, on nets that cross the die into a corner whose spares are used up, and it changes V5 and M6 as well ([respin_01](runs/respin_01.rst), `signoff/pending`). Hand-off of that level goes on from this routed database.
 - The `rtl` check is no full proof on its own; the routed netlists are proved by the equivalence tool instead ([Verification, Equivalence proofs](doc/verification.rst#equivalence-proofs)).
 - The metal-only ECO reaches 50 um for spares, since 40 um found too few for the 177-cell patch ([meco_01](runs/meco_01.rst)).
 - Spare groups hold 17 gates, not a dozen, with more NOR2 and XOR cells for the first change ([spares_01](runs/spares_01.rst)).
@@ -81,7 +80,7 @@ The test command, which CI runs first through `.ci/run`:
 - Each DRC draw covers a fifth of the die ([Verification, DRC draws](doc/verification.rst#drc-draws)).
 - The derivative keeps 10% of M6 in reserve at global route, not 15% ([taps3_route_02](runs/taps3_route_02.rst)).
 - Every mutant draw meets its bars, and the survivors are argued, none proved. Five survivors of the seed 23 and seed 31 draws are known weaknesses of the testbench, still without their tests ([Verification, Mutant draws](doc/verification.rst#mutant-draws)).
-- Release 1.4's sign-offs ran in the working copy only. Its `make signoff` from a clean checkout, about 5 h on this machine with two lanes, is still to be run ([respin_01](runs/respin_01.rst)).
+- Release 1.4's sign-offs ran in the working copy only. Its `make signoff` from a clean checkout, about 5 h on this machine with two lanes, has not been completed: one start ended when its machine was replaced and a second was stopped to make room for the metal-only sign-offs of run [meco_03](runs/meco_03.rst).
 - IR drop is fed at the M9 pins with ideal supplies, as the bump positions are not known ([integration notes](doc/integration.rst)).
 - The own checks simulate with their own flop and clock-gate models, judge utilization with plain-twin flops and read the idle share slightly high ([own checks](runs/checks.rst)).
 - The timing models' derates were shown to work in the open timer only ([integration notes](doc/integration.rst)).
